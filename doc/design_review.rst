@@ -1,0 +1,204 @@
+###############################
+Cornwallite-CHEST Design Review
+###############################
+
+=======================
+1 Architecture review
+=======================
+
+The architecture was reviewed against the requirements before design work, by
+readings of ordinary operation, of limits, errors and mode changes, and of the
+budgets. Each fault found was shown by a failing case. The findings and their
+fixes are listed below, with the test or run that covers each. The result
+column is filled from the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - R1
+     - With the stream idle every unit clock gate is closed, so a reset pulse
+       never reaches the synchronously reset buffer flags, loop state and
+       register groups. The next DMRS symbol is averaged with stale data.
+     - high
+     - The synchronized reset is ORed into every clock-gate enable of its
+       domain, and the synchronizers are never gated.
+     - ``dsp_reset``, ``apb_reset``, four-state reset simulation
+     - not yet run
+   * - R2
+     - DMRS on symbols 2 and 11 with a 100 Hz offset are averaged without
+       rotation, leaving the buffer 0.20 rad (11.5 degrees) from the channel
+       of symbols 11 to 13. A buffer from an unscheduled slot is averaged the
+       same way.
+     - high
+     - Every DMRS symbol replaces the buffer, except the second of a
+       double-symbol pair in one slot, which averages with weight 1/2 and
+       starts φ at f/2.
+     - ``dmrs_average``
+     - not yet run
+   * - R3
+     - TRS on symbols 4 and 8 of two slots every 20 ms pair over spans of 4,
+       10, 4 and 262 symbols. The last wraps and reads -459 Hz against a true
+       100 Hz.
+     - high
+     - Frequency pairs only the TRS symbols of one slot, scaled by the span
+       from TUSER. The first TRS symbol of a slot only measures its slope.
+     - ``trs_slots``
+     - not yet run
+   * - R4
+     - A static 0.5 µs delay gives a slope of 0.047 rad a subcarrier, which the
+       DMRS pilots already carry, yet the rotator applied k times the slope,
+       60 rad at k = 1,271. A ramp from k = 0 also misplaces a later timing
+       step by 636 subcarriers.
+     - high
+     - The slope correction restarts at each replacing DMRS symbol, follows
+       only the measured drift (C1), and pivots on the DC subcarrier K_DC.
+     - ``static_delay``
+     - not yet run
+   * - R5
+     - The 84 µm kernel SRAM needs half the height to be at least 84.24 µm
+       plus its halo. A square L at 54% is 163 µm high, so the macro does not
+       fit.
+     - high
+     - H is at least 173 µm, and W follows from the area.
+     - floorplan check, CI placement run
+     - not yet run
+   * - R6
+     - TREADY gated by the raw reset pin is an asynchronous path to an output,
+       which can split the demapper's pointer and data registers.
+     - medium
+     - TREADY is a register driven from the reset synchronizer and the applied
+       enable.
+     - ``dsp_reset``, crossing check
+     - not yet run
+   * - R7
+     - A reset at beat 600 of a DMRS symbol flushes beats in flight, and the
+       stream resumes mid-symbol with no defined window, phase or buffer.
+     - medium
+     - Flushed beats produce no estimate. Beats up to the next subcarrier-0
+       beat, and estimates from the empty buffer, leave at latency L flagged
+       invalid.
+     - ``dsp_reset``
+     - not yet run
+   * - R8
+     - An apply taken when the input goes idle lands on beats still in the
+       pipeline at a time set by the synchronizer. An APB write or reset during
+       a pending apply can corrupt or replay the held data.
+     - medium
+     - The apply is taken only after 64 cycles without a beat. Crossing data
+       registers are not reset, and configuration writes during a pending
+       apply end with PSLVERR.
+     - ``apply_pending``, ``apb_reset``
+     - not yet run
+   * - R9
+     - A kernel read during a slot either corrupts an estimate or waits about
+       17,800 cycles, and a kernel access during a ``dsp_clk`` reset hangs the
+       bus.
+     - medium
+     - A kernel access completes only when the ``dsp_clk`` side is disabled,
+       idle and out of reset, and otherwise ends at once with PSLVERR.
+     - ``apply_pending``, ``dsp_reset``
+     - not yet run
+   * - R10
+     - Counted from first input to last output a symbol takes 1,272 + L
+       cycles, 1,303 at 10 taps. The latency table also missed the copy at
+       each multiplier group.
+     - medium
+     - The symbol figure is the spacing of consecutive symbols' first estimate
+       beats. The table counts the copy and the seeding stage, giving
+       L = 2 × ``NUM_TAPS`` + 12.
+     - ``workload``, latency figure of every run
+     - not yet run
+   * - R11
+     - With the register file in the lower-left, the lower half held about
+       41,700 cells and three macros at 63% against 37% in the upper arm.
+     - medium
+     - Every unit that does not feed the interpolator or the rotator is placed
+       in the upper-left quarter.
+     - density after placement, floorplan check
+     - not yet run
+
+=================
+2 Second review
+=================
+
+A second review worked concrete cases through the specification. The cases
+found are listed below, with the fix as the specification now defines it and
+the bench run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - C1
+     - With a correction of s - s0, a static delay whose slope loop has not
+       settled at the DMRS epoch keeps moving s after s0 is latched. An
+       undrifted channel is then rotated by several radians at the band edges.
+     - high
+     - The loop tracks the drift g, measured from the slope change between the
+       two TRS symbols of one slot. Δs is cleared at each replacing DMRS symbol
+       and advanced by g each symbol, as φ is by f. A static delay gives g = 0.
+     - ``static_delay``
+     - not yet run
+   * - C2
+     - A carrier that starts at common resource block n > 0 takes its pilots
+       from sequence element 6n (DMRS) or 3n (TRS) on. A generator that always
+       starts at element 0 gives wrong references, and every estimate is wrong.
+     - high
+     - X1 and X2_JUMP start registers for each sequence hold the windows at
+       1600 + 12n (DMRS) and 1600 + 6n (TRS). Seeding takes one more stage,
+       which L includes.
+     - ``small_symbol``
+     - not yet run
+   * - C3
+     - An update from the last TRS symbol before a pause waits for symbol
+       l + 2, which never comes while software holds the stream to apply. An
+       apply that waits for no pending update never completes.
+     - high
+     - The apply is taken after 64 cycles without a beat, when every update is
+       computed. An uncommitted update is kept through the apply and commits
+       at the first qualifying symbol start after it.
+     - ``apply_pending``
+     - not yet run
+   * - C4
+     - A kernel write issued just after an apply that enables the estimator is
+       checked against a status word from before the enable. It is sent and
+       written while the stream reads the kernel memory every cycle.
+     - medium
+     - The ``dsp_clk`` side checks the request again on arrival and refuses it
+       unless disabled, idle and having seen the request low since its reset.
+       A refused access ends with PSLVERR.
+     - ``apply_pending``
+     - not yet run
+   * - C5
+     - A DMRS symbol damaged at beat 600 has overwritten half the buffer, while
+       the valid flag is still set from the previous DMRS symbol. The next
+       symbols are interpolated from the mix with no flag set.
+     - high
+     - The valid flag is cleared at the start of every DMRS symbol and set only
+       at its undamaged end. Estimates from an empty buffer are flagged
+       invalid.
+     - ``protocol_errors``
+     - not yet run
+   * - C6
+     - A ``dsp_clk`` reset of a few cycles during a status transfer drops the
+       request and raises it again with a new word while the ``apb_clk`` side
+       still captures the old one, so a mixed or repeated word is taken.
+     - medium
+     - After its own reset a requester holds its request low and its data
+       unchanged for four cycles of the other clock (48 ``dsp_clk`` or 2
+       ``apb_clk`` cycles) and until the acknowledge is low.
+     - ``dsp_reset``
+     - not yet run

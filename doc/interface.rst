@@ -1,0 +1,635 @@
+###########################
+Cornwallite-CHEST Interface
+###########################
+
+=======
+1 Ports
+=======
+
+The ports of ``chest`` are listed below. Ports on a clock are sampled and
+driven at its rising edge. A reset value holds while the logic behind the port
+is in reset, and the port names are fixed for integration and sign-off.
+
+======================  ===  =====  ===========  ==============================================  =======
+Name                    Dir  Width  Clock        Description                                     Reset
+======================  ===  =====  ===========  ==============================================  =======
+``dsp_clk``             in   1                   stream clock, 889 ps (10 ns in shift mode)
+``apb_clk``             in   1                   register clock, 10 ns, asynchronous to
+                                                 ``dsp_clk``
+``dsp_rst_n``           in   1                   reset of the ``dsp_clk`` logic, active low,
+                                                 asserted asynchronously
+``apb_rst_n``           in   1                   reset of the ``apb_clk`` logic, active low,
+                                                 asserted asynchronously
+``s_axis_re_tvalid``    in   1      ``dsp_clk``  resource element valid
+``s_axis_re_tready``    out  1      ``dsp_clk``  ready, a register (section 2)                   0
+``s_axis_re_tdata``     in   32     ``dsp_clk``  Q in [31:16], I in [15:0], two's complement
+``s_axis_re_tuser``     in   20     ``dsp_clk``  slot in [19:15], symbol in [14:11],
+                                                 subcarrier in [10:0]
+``s_axis_re_tlast``     in   1      ``dsp_clk``  last beat of a symbol
+``m_axis_est_tvalid``   out  1      ``dsp_clk``  estimate valid                                  0
+``m_axis_est_tdata``    out  32     ``dsp_clk``  estimate, Q in [31:16], I in [15:0]             0
+``m_axis_est_tuser``    out  24     ``dsp_clk``  echoed TUSER and flags (section 3)              0
+``m_axis_est_tlast``    out  1      ``dsp_clk``  echoed TLAST                                    0
+``apb_psel``            in   1      ``apb_clk``  APB select
+``apb_penable``         in   1      ``apb_clk``  APB enable
+``apb_pwrite``          in   1      ``apb_clk``  APB write
+``apb_paddr``           in   12     ``apb_clk``  byte address, bits [1:0] ignored
+``apb_pwdata``          in   32     ``apb_clk``  write data
+``apb_prdata``          out  32     ``apb_clk``  read data, zero outside the access phase of a    0
+                                                 read
+``apb_pready``          out  1      ``apb_clk``  ready (section 5)                               0
+``apb_pslverr``         out  1      ``apb_clk``  error response (section 5)                      0
+``irq``                 out  1      ``apb_clk``  interrupt, level, registered (section 8)        0
+``scan_en``             in   1      both         shift mode, opens every clock gate
+``scan_in``             in   8      both         scan chain inputs, joined by the flow
+``scan_out``            out  8      both         scan chain outputs, tied low before
+                                                 insertion
+======================  ===  =====  ===========  ==============================================  =======
+
+``chest`` has one parameter, ``NUM_TAPS`` (6 to 10, 8 by default), which sets
+the latency L = 2 × ``NUM_TAPS`` + 12 (Cornwallite-CHEST Specification,
+section 3).
+
+===================
+2 Resource elements
+===================
+
+A beat is accepted at a rising edge of ``dsp_clk`` at which both
+``s_axis_re_tvalid`` and ``s_axis_re_tready`` are high. The demapper delivers
+each symbol as one gap-free burst in subcarrier order with TLAST on the last
+beat. The block checks this order but never stalls on it, and every departure
+from it is a protocol error (Cornwallite-CHEST Specification, section 7).
+
+``s_axis_re_tready`` is a register. It is high whenever the applied ENABLE is 1
+and the ``dsp_clk`` logic is out of reset, so the block never back-pressures a
+running stream. It is low in every other cycle, with the following timing
+around a ``dsp_clk`` reset:
+
+* It falls within the cycle in which ``dsp_rst_n`` falls, so no beat is
+  accepted at the first rising edge at which ``dsp_rst_n`` is low.
+* It stays low while ``dsp_rst_n`` is low.
+* With ``dsp_rst_n`` low at rising edge E and high at E + 1, it is low at
+  E + 1, E + 2 and E + 3 and high from E + 4, when ENABLE is 1. The first beat
+  after a reset can be accepted at E + 4.
+
+An apply that changes ENABLE is taken only while the stream is idle (section
+6), so ``s_axis_re_tready`` never changes inside a symbol because of it.
+
+===========
+3 Estimates
+===========
+
+Every beat accepted while the ``dsp_clk`` logic is out of reset produces exactly
+one estimate beat. A beat accepted at rising edge E appears on the output after
+edge E + L - 1 and is taken by the equalizer at edge E + L. L is the same for
+every beat and every symbol type and is read from the ID register. The output
+has no TREADY, so the equalizer takes every beat. In a cycle without a beat,
+``m_axis_est_tvalid``, ``m_axis_est_tdata``, ``m_axis_est_tuser`` and
+``m_axis_est_tlast`` are all zero.
+
+The fields of ``m_axis_est_tuser`` are given below. The flags are set by the
+rules of the Cornwallite-CHEST Specification, section 7.2.
+
+========  =========  ==================================================
+Bits      Field      Content
+========  =========  ==================================================
+[19:0]    TUSER      the input beat's TUSER
+[20]      INVALID    the estimate is not usable
+[21]      ERROR      the beat lies in or after a protocol error
+[22]      DMRS       the beat's symbol is a DMRS symbol
+[23]      TRS        the beat's symbol is a TRS symbol
+========  =========  ==================================================
+
+``m_axis_est_tdata`` is zero when INVALID is set, while ``m_axis_est_tuser``
+and ``m_axis_est_tlast`` still echo the input beat.
+
+==============
+4 Register map
+==============
+
+4.1 Map
+-------
+
+The registers are 32 bits wide at the byte addresses below. Bits not listed in
+a register's table read as 0 and ignore writes. Configuration registers are
+staged, and the staged values take effect at the next apply (section 6).
+
+================  ==================  ======  ==============================================
+Address           Name                Access  Content
+================  ==================  ======  ==============================================
+0x000             ID                  RO      tap count, latency, identifier
+0x004             CTRL                RW      enable (staged)
+0x008             APPLY               W1, RO  apply request and pending flag
+0x00C             CARRIER             RW      carrier size, pilot offsets, slots (staged)
+0x010             SYMBOLS             RW      DMRS and TRS symbol masks (staged)
+0x014             DMRS_ID             RW      DMRS scrambling identity (staged)
+0x018             TRS_ID              RW      TRS scrambling identity (staged)
+0x01C             TRACKING            RW      loop gains, delay class, DC subcarrier (staged)
+0x020             DMRS_X1             RW      DMRS x1 start window (staged)
+0x024             DMRS_X2_JUMP        RW      DMRS x2 jump polynomial (staged)
+0x028             TRS_X1              RW      TRS x1 start window (staged)
+0x02C             TRS_X2_JUMP         RW      TRS x2 jump polynomial (staged)
+0x040             STATUS              RO      state of both sides
+0x044             IRQ_STATUS          W1C     interrupt events
+0x048             IRQ_ENABLE          RW      interrupt enables
+0x04C             FREQ_STEP           RO      applied frequency step f
+0x050             TIME_DRIFT          RO      applied timing drift g
+0x060             KERNEL_CMD          RW      kernel access command
+0x070 to 0x07C    KERNEL_DATA0 to     RW      kernel word
+                  KERNEL_DATA3
+================  ==================  ======  ==============================================
+
+4.2 ID (0x000)
+--------------
+
+The ID register describes the built block.
+
+=========  ========  ======  ========================  ====================================
+Bits       Field     Access  Reset                     Description
+=========  ========  ======  ========================  ====================================
+[7:0]      TAPS      RO      ``NUM_TAPS``              interpolator tap count
+[15:8]     LATENCY   RO      2 × ``NUM_TAPS`` + 12     latency L in ``dsp_clk`` cycles
+[31:16]    IDENT     RO      0xC4E5                    block identifier
+=========  ========  ======  ========================  ====================================
+
+At 8 taps the register reads 0xC4E51C08.
+
+4.3 CTRL (0x004)
+----------------
+
+CTRL holds the staged enable.
+
+=========  ========  ======  ======  ============================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ============================================
+[0]        ENABLE    RW      0       the estimator accepts and estimates beats
+=========  ========  ======  ======  ============================================
+
+4.4 APPLY (0x008)
+-----------------
+
+APPLY starts an apply and shows whether one is pending.
+
+=========  ==============  ======  ======  ============================================
+Bits       Field           Access  Reset   Description
+=========  ==============  ======  ======  ============================================
+[0]        APPLY_PENDING   W1, RO  0       writing 1 starts an apply, writing 0 has no
+                                           effect, reading gives APPLY_PENDING
+=========  ==============  ======  ======  ============================================
+
+4.5 CARRIER (0x00C)
+-------------------
+
+CARRIER sets the carrier size, the pilot comb offsets and the frame length.
+
+=========  =================  ======  ======  ===================================================
+Bits       Field              Access  Reset   Description
+=========  =================  ======  ======  ===================================================
+[6:0]      N_RB               RW      106     resource blocks, 6 to 106, N_SC = 12 × N_RB
+[8]        DMRS_OFFSET        RW      0       DMRS comb offset δ
+[13:12]    TRS_K0             RW      0       TRS comb offset K0
+[21:16]    SLOTS_PER_FRAME    RW      10      slots per frame, 1 to 32
+=========  =================  ======  ======  ===================================================
+
+A write with N_RB outside 6 to 106 or SLOTS_PER_FRAME outside 1 to 32 ends with
+PSLVERR and changes nothing.
+
+4.6 SYMBOLS (0x010)
+-------------------
+
+SYMBOLS marks the DMRS and TRS symbols of a slot, bit l for symbol l.
+
+=========  ==========  ======  =======  ==============================================
+Bits       Field       Access  Reset    Description
+=========  ==========  ======  =======  ==============================================
+[13:0]     DMRS_MASK   RW      0x0004   DMRS symbols
+[29:16]    TRS_MASK    RW      0x0110   TRS symbols, a DMRS symbol taking precedence
+=========  ==========  ======  =======  ==============================================
+
+4.7 DMRS_ID (0x014)
+-------------------
+
+DMRS_ID holds the DMRS scrambling inputs of c_init.
+
+=========  ========  ======  ======  ==============================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==============================================
+[15:0]     N_ID      RW      0       scrambling identity
+[16]       N_SCID    RW      0       scrambling selector
+=========  ========  ======  ======  ==============================================
+
+4.8 TRS_ID (0x018)
+------------------
+
+TRS_ID holds the TRS scrambling identity of c_init.
+
+=========  ========  ======  ======  ==============================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==============================================
+[9:0]      N_ID      RW      0       scrambling identity
+=========  ========  ======  ======  ==============================================
+
+4.9 TRACKING (0x01C)
+--------------------
+
+TRACKING sets the loop gains, the kernel class and the rotation pivot.
+
+=========  ============  ======  ======  =====================================================
+Bits       Field         Access  Reset   Description
+=========  ============  ======  ======  =====================================================
+[2:0]      FREQ_SHIFT    RW      2       frequency loop gain, 2^-FREQ_SHIFT
+[6:4]      TIME_SHIFT    RW      2       timing loop gain, 2^-TIME_SHIFT
+[9:8]      DELAY_CLASS   RW      0       delay-spread class, upper kernel address bits
+[26:16]    K_DC          RW      636     DC subcarrier, pivot of the timing correction
+=========  ============  ======  ======  =====================================================
+
+4.10 Sequence start registers (0x020 to 0x02C)
+----------------------------------------------
+
+DMRS_X1, DMRS_X2_JUMP, TRS_X1 and TRS_X2_JUMP hold the start of each pilot
+sequence, computed as given in the Cornwallite-CHEST Specification, section
+6.2. Each has the single field below.
+
+=============  =========  ======  ============  ==================================
+Register       Bits       Access  Reset         Description
+=============  =========  ======  ============  ==================================
+DMRS_X1        [30:0]     RW      0x5E485840    DMRS x1 window at the band start
+DMRS_X2_JUMP   [30:0]     RW      0x0099110E    DMRS x2 jump polynomial
+TRS_X1         [30:0]     RW      0x5E485840    TRS x1 window at the band start
+TRS_X2_JUMP    [30:0]     RW      0x0099110E    TRS x2 jump polynomial
+=============  =========  ======  ============  ==================================
+
+4.11 STATUS (0x040)
+-------------------
+
+STATUS shows the state of both sides. The fields marked copy come from the last
+status word sent by the ``dsp_clk`` side, and the others are live on
+``apb_clk``.
+
+=========  ===============  ======  ======  ==============================================================
+Bits       Field            Access  Reset   Description
+=========  ===============  ======  ======  ==============================================================
+[0]        ENABLED          RO      0       copy, applied ENABLE
+[1]        IDLE             RO      0       copy, the ``dsp_clk`` side is idle (Cornwallite-CHEST
+                                            Specification, section 8.4)
+[2]        DSP_RESET        RO      live    the ``dsp_clk`` reset, through a two-flop synchronizer
+[3]        APPLY_PENDING    RO      0       an apply is pending (section 6)
+[4]        KERNEL_BUSY      RO      live    the kernel channel's request or acknowledge is high
+[15:8]     ERROR_COUNT      RO      0       copy, protocol errors counted as in the Specification,
+                                            section 7.3, wrapping
+[23:16]    UPDATE_COUNT     RO      0       copy, loop updates produced (Specification, section
+                                            5.3), wrapping
+=========  ===============  ======  ======  ==============================================================
+
+The ``dsp_clk`` side sends a new status word as soon as the previous transfer
+has completed, and a transfer takes a few ``apb_clk`` cycles. The copy fields,
+FREQ_STEP and TIME_DRIFT read 0 after an ``apb_clk`` reset until the first word
+has arrived, and they keep the last word's values during a ``dsp_clk`` reset. A
+``dsp_clk`` reset shorter than two ``apb_clk`` cycles may not show in
+DSP_RESET. ERROR_COUNT and UPDATE_COUNT are cleared by a ``dsp_clk`` reset.
+
+4.12 IRQ_STATUS (0x044)
+-----------------------
+
+IRQ_STATUS records interrupt events until software clears them by writing 1.
+
+=========  =================  ======  ======  ==============================================================
+Bits       Field              Access  Reset   Description
+=========  =================  ======  ======  ==============================================================
+[0]        PROTOCOL_ERROR     W1C     0       ERROR_COUNT changed (section 8)
+[1]        LOOP_UPDATE        W1C     0       UPDATE_COUNT changed (section 8)
+[2]        APPLY_DONE         W1C     0       an apply completed (section 8)
+=========  =================  ======  ======  ==============================================================
+
+4.13 IRQ_ENABLE (0x048)
+-----------------------
+
+IRQ_ENABLE selects the events that raise ``irq``.
+
+=========  ==========  ======  ======  ==================================================
+Bits       Field       Access  Reset   Description
+=========  ==========  ======  ======  ==================================================
+[2:0]      ENABLE      RW      0       one enable for each bit of IRQ_STATUS
+=========  ==========  ======  ======  ==================================================
+
+4.14 FREQ_STEP (0x04C)
+----------------------
+
+FREQ_STEP reads the applied frequency step from the last status word.
+
+=========  ========  ======  ======  ==========================================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==========================================================
+[31:0]     F         RO      0       f, 24-bit two's complement in 2^-24 turn, sign-extended
+=========  ========  ======  ======  ==========================================================
+
+4.15 TIME_DRIFT (0x050)
+-----------------------
+
+TIME_DRIFT reads the applied timing drift from the last status word.
+
+=========  ========  ======  ======  ==========================================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==========================================================
+[31:0]     G         RO      0       g, 24-bit two's complement in 2^-24 turn, sign-extended
+=========  ========  ======  ======  ==========================================================
+
+4.16 KERNEL_CMD (0x060)
+-----------------------
+
+A write to KERNEL_CMD starts a kernel memory access (section 7).
+
+=========  ========  ======  ======  ==========================================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==========================================================
+[7:0]      ADDR      RW      0       kernel word address, {DELAY_CLASS, POS}
+[31]       WRITE     RW      0       1 writes KERNEL_DATA to the word, 0 reads the word
+=========  ========  ======  ======  ==========================================================
+
+KERNEL_CMD keeps the value written to it whatever the outcome of the access.
+
+4.17 KERNEL_DATA0 to KERNEL_DATA3 (0x070 to 0x07C)
+--------------------------------------------------
+
+KERNEL_DATA0 to KERNEL_DATA3 hold the 128-bit kernel word, KERNEL_DATAj at
+0x070 + 4j holding word bits [32j + 31 : 32j].
+
+=========  ========  ======  ======  ==========================================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==========================================================
+[31:0]     DATA      RW      0       kernel word bits, loaded by an accepted read
+=========  ========  ======  ======  ==========================================================
+
+Writes to KERNEL_DATA are accepted at any time and affect only accesses started
+after them.
+
+==================
+5 Register access
+==================
+
+Every access completes in its first access cycle (``apb_pready`` high), except
+a KERNEL_CMD write that is sent to the ``dsp_clk`` side (section 7). The
+following accesses end with ``apb_pslverr`` and change no register:
+
+* any access to an unmapped address, which reads 0
+* a write to a read-only register (ID, STATUS, FREQ_STEP or TIME_DRIFT)
+* a write to 0x004 to 0x02C or to APPLY while APPLY_PENDING is 1
+* a CARRIER write with N_RB or SLOTS_PER_FRAME out of range (section 4.5)
+* a KERNEL_CMD write that is refused (section 7)
+
+A read of a staged register returns the staged value, not the applied one.
+
+``apb_pready`` is low while the ``apb_clk`` logic is in reset. With
+``apb_rst_n`` first high at rising edge A of ``apb_clk``, the synchronized
+reset ends after edge A + 1, and an access phase completes at A + 2 at the
+earliest. An access phase that is in progress when ``apb_rst_n`` falls does not
+complete.
+
+=========
+6 Apply
+=========
+
+A write of 1 to APPLY copies the staged registers 0x004 to 0x02C into the held
+data of the apply crossing and sets APPLY_PENDING. The ``dsp_clk`` side takes
+the whole configuration at once, in a cycle in which it is idle (STATUS.IDLE)
+and out of reset. APPLY_PENDING clears and APPLY_DONE is set when the handshake
+has completed.
+
+Software applies between slots and keeps the stream idle from the APPLY write
+until APPLY_PENDING reads 0. If beats arrive meanwhile, the apply is taken in
+the first gap of 64 cycles after the request has crossed, and which gap that is
+depends on the crossing. Every beat is processed whole under either the old or
+the new configuration. An apply changes no buffer, loop or count state.
+
+==========================
+7 Kernel memory access
+==========================
+
+A kernel word is written by loading KERNEL_DATA0 to KERNEL_DATA3 and then
+writing KERNEL_CMD with WRITE = 1 and the address. It is read by writing
+KERNEL_CMD with WRITE = 0, after which an accepted access has loaded the word
+into KERNEL_DATA0 to KERNEL_DATA3.
+
+On a KERNEL_CMD write the ``apb_clk`` side first checks the last status word
+and the live bits. It ends the access at once with PSLVERR unless ENABLED is 0,
+IDLE is 1, DSP_RESET is 0 and KERNEL_BUSY is 0. Otherwise it sends the request
+(write, address and word) and holds ``apb_pready`` low until the answer.
+
+The ``dsp_clk`` side checks the request on arrival. It performs the access and
+answers accepted when it is disabled, idle, and has seen the request low since
+its own reset ended. It answers refused otherwise. An accepted access ends with
+OKAY, and a refused one with PSLVERR. If DSP_RESET rises while the access
+waits, the access ends with PSLVERR and the request is withdrawn.
+
+The stream never reads the kernel memory while the estimator is disabled, so an
+accepted access never meets a stream read.
+
+=============
+8 Interrupts
+=============
+
+An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. An event
+in the cycle of a clearing write leaves the bit set. PROTOCOL_ERROR and
+LOOP_UPDATE are set when a status word arrives whose count differs from the
+previous word's, and the first word after an ``apb_clk`` reset sets neither.
+A count can advance more than once between two words, which sets the bit once.
+APPLY_DONE is set when an apply completes. ``irq`` is the OR of IRQ_STATUS and
+IRQ_ENABLE bit by bit, registered, so it follows them one ``apb_clk`` cycle
+later.
+
+=====================
+9 Resets at the ports
+=====================
+
+9.1 dsp_clk reset alone
+-----------------------
+
+The stream side reacts to a ``dsp_clk`` reset as follows. Let R be the first
+rising edge at which ``dsp_rst_n`` is low.
+
+* A beat accepted at edge E is delivered when E + L ≤ R. Every later beat in
+  flight is lost and produces no estimate.
+* After edge R the outputs are zero until the first beat accepted after the
+  reset reaches them.
+* ``s_axis_re_tready`` follows the timing of section 2.
+* Beats up to the next subcarrier-0 beat carry ERROR. Estimates built from the
+  empty DMRS buffer carry INVALID until a DMRS symbol ends undamaged.
+* The applied configuration and the kernel memory are kept, and the
+  ``apb_clk`` side keeps running. DSP_RESET reads 1 during the reset
+  (section 4.11).
+
+9.2 apb_clk reset alone
+-----------------------
+
+An ``apb_clk`` reset returns every register to its reset value, clears
+``irq`` and withdraws a pending apply. The stream is not disturbed, including a
+symbol in flight. The copy fields of STATUS read 0 until the first status word
+after the reset.
+
+9.3 Power-on
+------------
+
+When the two resets overlap, so that the ``dsp_clk`` logic sees both in reset
+in one cycle, the applied configuration also returns to the register reset
+values. ENABLE is then 0, and ``s_axis_re_tready`` stays low after the reset
+until an apply enables the estimator.
+
+=================================
+10 Requests that meet
+=================================
+
+10.1 Kernel memory
+------------------
+
+The outcome of a kernel access in each state of the stream is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Access while the estimator is enabled or not idle
+     - PSLVERR in the first access cycle. The memory and KERNEL_DATA are
+       unchanged.
+   * - Access while disabled, idle and out of reset
+     - OKAY after the round trip. A write changes the word, and a read loads
+       KERNEL_DATA.
+   * - Access while DSP_RESET is 1
+     - PSLVERR in the first access cycle.
+   * - Access in the first 64 ``dsp_clk`` cycles after a ``dsp_clk`` reset
+     - PSLVERR, at once or after the round trip, because the ``dsp_clk`` side
+       is not yet idle.
+   * - ``dsp_clk`` reset while an access waits
+     - PSLVERR and the request is withdrawn. A write may or may not have
+       reached the memory, and KERNEL_DATA is unchanged.
+   * - ``apb_clk`` reset while an access waits
+     - The access does not complete and the registers return to their reset
+       values. A write may or may not have reached the memory.
+   * - Access just after an apply that sets ENABLE
+     - The status word may still show the estimator disabled, so the request
+       can be sent. The ``dsp_clk`` side then refuses it, and the access ends
+       with PSLVERR.
+   * - Access while an apply that sets ENABLE is pending
+     - The order is free. The access ends with OKAY if the ``dsp_clk`` side
+       serves it before taking the apply, and with PSLVERR otherwise. The
+       memory is never written while the stream reads it.
+   * - KERNEL_CMD write while KERNEL_BUSY is 1
+     - PSLVERR in the first access cycle.
+
+10.2 Configuration and apply
+----------------------------
+
+The outcome of configuration traffic against a pending apply is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Write to 0x004 to 0x02C while APPLY_PENDING is 1
+     - PSLVERR. The staged register keeps its value, and the apply carries the
+       values staged at the APPLY write.
+   * - Write of 1 to APPLY while APPLY_PENDING is 1
+     - PSLVERR. The pending apply is not repeated.
+   * - Read of any register while APPLY_PENDING is 1
+     - Completes normally.
+   * - Write to IRQ_STATUS, IRQ_ENABLE, KERNEL_CMD or KERNEL_DATA while
+       APPLY_PENDING is 1
+     - Completes normally.
+   * - Apply while the stream is running
+     - Taken in the first gap of 64 cycles after the request has crossed
+       (section 6).
+   * - Apply while a loop update waits for its commit
+     - The apply is taken when the stream is idle, and the update commits at
+       the first qualifying symbol start after it.
+
+10.3 Resets in mid-handshake
+----------------------------
+
+The outcome of each reset during each crossing transfer is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - ``apb_clk`` reset while an apply is pending
+     - The apply is withdrawn. The order is free, so the ``dsp_clk`` side has
+       either taken it before seeing the request fall or never takes it.
+       STATUS.ENABLED shows the result once a status word arrives.
+   * - ``dsp_clk`` reset while an apply is pending
+     - The request stays high, and the ``dsp_clk`` side takes the apply once it
+       is idle after the reset. An apply taken before the reset and taken again
+       has the same effect.
+   * - ``dsp_clk`` reset during a status transfer
+     - The ``dsp_clk`` side holds its request low and its word unchanged for 48
+       cycles and until the acknowledge is low. The ``apb_clk`` side keeps the
+       last complete word and never takes a mixed or repeated one.
+   * - ``apb_clk`` reset during a status transfer
+     - The copy fields read 0 until the next word. The ``apb_clk`` side serves
+       a request that is high when it leaves reset.
+   * - ``dsp_clk`` reset during a kernel access
+     - As in section 10.1.
+   * - ``apb_clk`` reset during a kernel access
+     - As in section 10.1.
+   * - Both resets together
+     - Power-on (section 9.3).
+
+10.4 Errors inside a symbol
+---------------------------
+
+The outcome of protocol errors at the ports is given below. The flags and the
+damage event follow the Cornwallite-CHEST Specification, section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Gap, TLAST or subcarrier out of place inside a symbol
+     - Every later beat of the symbol carries ERROR, and earlier beats whose
+       window reaches the damage carry INVALID. Every beat still leaves at
+       latency L. ERROR_COUNT advances by one.
+   * - Several errors in one symbol
+     - Only the first is a damage event, and ERROR_COUNT advances once.
+   * - Subcarrier-0 beat inside a symbol
+     - The old symbol is damaged in that cycle, and the new symbol starts
+       normally.
+   * - Beats outside a symbol
+     - Each carries ERROR, and each run of them advances ERROR_COUNT once.
+   * - Damaged DMRS symbol
+     - The DMRS buffer is empty, and the estimates of later symbols carry
+       INVALID until a DMRS symbol ends undamaged.
+   * - Damaged TRS symbol
+     - No loop update. The stored TRS symbol is dropped, so the next TRS symbol
+       of the slot does not pair.
+
+10.5 Tracking
+-------------
+
+The outcome of TRS symbols and loop updates is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two TRS symbols in a slot
+     - The first measures its slope and is stored. The second pairs with it,
+       produces an update and advances UPDATE_COUNT, and the update is applied
+       by the commit rule, normally from the symbol two after it.
+   * - Three or more TRS symbols in a slot
+     - Each later one pairs with the one before it.
+   * - TRS symbols in different slots
+     - They never pair. The first TRS symbol of a slot produces no update.
+   * - Update pending across an apply
+     - Kept and committed at the first qualifying symbol start after the
+       apply, even when the apply disables and a later one enables the
+       estimator. New loop gains act from the next filter step.
+   * - Update pending at a ``dsp_clk`` reset
+     - Discarded.

@@ -1,0 +1,934 @@
+###############################
+Cornwallite-CHEST Specification
+###############################
+
+========
+1 Design
+========
+
+Cornwallite-CHEST is the channel estimator of a single-antenna 5G RedCap
+modem. It takes the demapper's resource elements at one per cycle, estimates
+the channel on the DMRS pilots, tracks timing and frequency drift on the TRS
+pilots, interpolates the pilot estimates across frequency with a Wiener filter,
+and delivers one estimate per input resource element after a fixed latency of
+L cycles. The block is implemented flat, as the single level ``chest``, on the
+ASAP7 kit at 1.125 GHz (889 ps) on ``dsp_clk``. The register file runs on
+``apb_clk`` at 100 MHz, asynchronous to ``dsp_clk``. The block shares the
+modem's DSP clock, so each slot finishes early and the clocks are gated for the
+rest of it.
+
+The interpolator's tap count ``NUM_TAPS`` is the sizing parameter of
+``chest``. It is planned at 8, may be set from 6 to 10, and is fixed at the
+first synthesis to come nearest the planned size. Throughput does not depend on
+it. The latency is L = 2 × ``NUM_TAPS`` + 12 cycles (section 3).
+
+The units are listed below with their modules and planned sizes.
+
+==============================  ====================  ========================================  =======================
+Unit                            Module                Content                                   Planned cells
+==============================  ====================  ========================================  =======================
+Input stage                     ``re_input``          port registers, TUSER decode, symbol      part of 8,500
+                                                      type, protocol checks
+Gold generator                  ``gold_gen``          pilot sequence with start registers       part of 8,500
+Pilot extractor and LS          ``pilot_ls``          pilot selection, product with the         part of 8,500
+                                                      conjugate QPSK reference
+DMRS buffer and time averager   ``dmrs_buffer``       two 256x64 SRAMs, replace or average      part of 8,500
+Pilot window                    ``pilot_window``      lookahead line, window, kernel address    part of 26,000
+Wiener interpolator             ``wiener_interp``     256x128 kernel SRAM,                      26,000 with the window
+                                                      2 × ``NUM_TAPS`` real multipliers,
+                                                      carry-save trees
+TRS correlator                  ``trs_correlator``    two 256x64 SRAMs, time and frequency      part of 7,500
+                                                      correlation
+Tracking loop                   ``track_loop``        CORDIC, loop filters, symbol phase        7,500 with the correlator
+Rotator                         ``rotator``           phase accumulator, sine table, complex    8,000
+                                                      multiply
+Register file                   ``apb_regs``          registers, crossings, kernel access       part of 8,500
+==============================  ====================  ========================================  =======================
+
+SRAM macros, clock gates and synchronizers are instantiated only inside their
+wrapper modules (``sram_256x64``, ``sram_256x128``, ``clock_gate``,
+``sync_2ff`` and ``reset_sync``). The block is built to the targets below.
+
+=======================  ======================================================
+Target                   Value
+=======================  ======================================================
+``dsp_clk``              889 ps at SS, 0.63 V, 100 C, hold also met at FF
+Clock uncertainty        27 ps setup, 8 ps hold
+``apb_clk``              10 ns, asynchronous to ``dsp_clk``
+Scan shift               100 MHz on both clocks
+Input delay              310 ps on the RE stream, 4.5 ns on APB
+Output delay             445 ps on the estimates
+Estimate latency         fixed, equal for every beat, at most 32 cycles
+Symbol spacing           at most 1,300 cycles for 1,272 subcarriers
+Fanout                   at most 24 sinks per estimate-path register after
+                         routing
+Stage use                at least 60% of the period in every multiply stage,
+                         SS, after routing
+SLVT share               at most 32% of the cells
+Utilization              54% of the L area at the start
+Static IR drop           3% per rail
+Routing layers           signals on M1 to M7, power on M8 and M9
+=======================  ======================================================
+
+===========================
+2 Function and data formats
+===========================
+
+2.1 Stream and symbols
+----------------------
+
+The demapper delivers each OFDM symbol as one gap-free burst of N_SC beats in
+subcarrier order, with TLAST on the last beat. N_SC is 12 × N_RB, with N_RB
+from 6 to 106, so a symbol has 72 to 1,272 subcarriers. Gaps are allowed
+between symbols only. Every beat carries its slot, symbol and subcarrier in
+TUSER.
+
+The type of a symbol follows from its symbol field l and the applied symbol
+masks. The symbol is DMRS when DMRS_MASK[l] is set, TRS when TRS_MASK[l] is
+set and DMRS_MASK[l] is clear, and data otherwise. A symbol field of 14 or more
+gives neither type and is a protocol error (section 7).
+
+The pilots of each type lie on a comb, as given in the table below, where δ is
+DMRS_OFFSET and K0 is TRS_K0.
+
+=====  =====================  ==============  ================================
+Type   Pilot subcarriers k    Pilot index     Pilots per symbol
+=====  =====================  ==============  ================================
+DMRS   k - δ even             m = (k - δ)/2   N_P = N_SC/2, at most 636
+TRS    (k - K0) mod 4 = 0     m = (k - K0)/4  M = N_SC/4, at most 318
+=====  =====================  ==============  ================================
+
+2.2 Number formats
+------------------
+
+The quantities that pass between units have the formats below. Complex values
+are packed with Q in bits [31:16] and I in bits [15:0].
+
+===============================  ==================================================
+Quantity                         Format
+===============================  ==================================================
+Resource element                 16-bit two's complement I and Q
+LS estimate, stored DMRS pilot   16-bit two's complement I and Q
+Kernel tap                       12-bit two's complement, 10 fraction bits
+Estimate                         16-bit two's complement I and Q
+TRS correlation sample q         12-bit two's complement I and Q
+Correlation sums CT and CF       34-bit two's complement, exact
+Phase, f, g, φ, Δs, θ            24-bit two's complement, unit 2^-24 turn,
+                                 wrapping modulo 2^24
+Sine table entry                 15-bit unsigned, 16,384 for 1.0
+===============================  ==================================================
+
+2.3 Requantization
+------------------
+
+Every requantization rounds to nearest with ties away from zero and then
+saturates, bit-exact with the reference model. The operators used in this
+specification are defined as follows.
+
+::
+
+    rnd(x, n)   x / 2^n rounded to nearest, ties away from zero (rnd(x, 0) = x)
+    sat16(x)    x limited to -32768 .. 32767
+    sat12(x)    x limited to -2048 .. 2047
+    wrap24(x)   x modulo 2^24, read as two's complement
+    sign24(x)   a 24-bit value read as two's complement
+    sign25(x)   a difference of two 24-bit values kept as 25-bit two's complement
+
+2.4 Least-squares estimate
+--------------------------
+
+Each pilot of the symbol's own type (the DMRS comb in a DMRS symbol, the TRS
+comb in a TRS symbol) is multiplied by the conjugate of its QPSK reference. With
+the pilot's two sequence bits c0 and c1 (section 6) and the received sample
+(yI, yQ), the estimate is formed as follows.
+
+::
+
+    a    = 1 - 2 c0
+    b    = 1 - 2 c1
+    LS_I = sat16(rnd(yI a + yQ b, 1))
+    LS_Q = sat16(rnd(yQ a - yI b, 1))
+
+The estimate carries a gain of 1/√2 against the channel. The kernels are scaled
+by √2 to restore it.
+
+2.5 DMRS buffer and time average
+--------------------------------
+
+The DMRS buffer holds one symbol's pilot estimates and defines the epoch of the
+phase tracking (section 5.5). A DMRS symbol l of slot n is averaging when
+DMRS_MASK[l - 1] is set (l ≥ 1), the buffer is valid at the symbol's start,
+and the buffer was last written by symbol l - 1 of slot n. Every other DMRS
+symbol is replacing, so only the second symbol of a double-symbol DMRS is
+averaged.
+
+The pilot value that feeds the window, and the use of the buffer, depend on the
+symbol as given below.
+
+===========================================  ===========================  =====================
+Symbol                                       Pilot value                  Buffer
+===========================================  ===========================  =====================
+Replacing DMRS                               LS                           written with LS
+Averaging DMRS                               rnd(LS + stored, 1)          written with the
+                                                                          average
+Other symbol, buffer valid at its start      stored pilot                 read
+Other symbol, buffer empty at its start      0, every estimate INVALID    not used
+===========================================  ===========================  =====================
+
+The valid flag is cleared at the start of every DMRS symbol and by a
+``dsp_clk`` reset, and it is set at the end of an undamaged DMRS symbol. A
+damaged DMRS symbol therefore leaves the buffer empty, and the estimates of the
+following symbols are invalid until a DMRS symbol ends undamaged.
+
+2.6 Window, kernel and interpolation
+------------------------------------
+
+The estimate for subcarrier k is a weighted sum of the ``NUM_TAPS`` DMRS pilots
+w to w + ``NUM_TAPS`` - 1. The window is centred on the subcarrier and held at
+the band edges, and the subcarrier's position in the window selects the kernel.
+N is ``NUM_TAPS`` in the lines below.
+
+::
+
+    c              = floor((k - δ) / 2)
+    w              = clamp(c - (floor(N / 2) - 1), 0, N_P - N)
+    POS            = k - (2 w + δ) + 1                      0 .. 2 N
+    p_max          = 2 (w + N - 1) + δ                      subcarrier of the last window pilot
+    kernel address = {DELAY_CLASS[1:0], POS[5:0]}
+    est_I          = sat16(rnd(sum of tap_i × pilot_I[w + i] over i = 0 .. N - 1, 10))
+    est_Q          = sat16(rnd(sum of tap_i × pilot_Q[w + i] over i = 0 .. N - 1, 10))
+
+Tap i is bits [12i + 11 : 12i] of the kernel word, and the bits above
+12 × ``NUM_TAPS`` are not used. DELAY_CLASS selects one of four delay-spread
+classes. The estimate is then rotated by the tracked phase (section 5.6).
+
+=========================
+3 Pipeline and latency
+=========================
+
+3.1 Latency budget
+------------------
+
+The stream passes through one register stage per cycle, with the stages listed
+below. Stage numbers are those at 8 taps.
+
+===========  ======================  ============================================  =======  ========
+Stage        Unit                    Content                                       8 taps   10 taps
+===========  ======================  ============================================  =======  ========
+S1           ``re_input``            port registers                                1        1
+S2           ``re_input``,           symbol type, protocol checks, symbol          1        1
+             ``gold_gen``            start, c_init
+S3           ``gold_gen``            sequence windows seeded                       1        1
+S4           ``pilot_ls``            LS estimate, TRS pilots to the correlator     1        1
+S5           ``dmrs_buffer``         time average or buffer read                   1        1
+S6 to S20    ``pilot_window``        lookahead                                     15       19
+S21          ``pilot_window``        window register, kernel read data             1        1
+S22          ``wiener_interp``       copy at each multiplier group                 1        1
+S23, S24     ``wiener_interp``       multiply and sum                              2        2
+S25          ``wiener_interp``       round and saturate                            1        1
+S26, S27     ``rotator``             complex multiply                              2        2
+S28          ``rotator``             round, saturate, output registers             1        1
+L                                                                                  28       32
+===========  ======================  ============================================  =======  ========
+
+The stages before the lookahead and after it add to 13 cycles, and the
+lookahead takes 2 × ``NUM_TAPS`` - 1, so L = 2 × ``NUM_TAPS`` + 12. At 8 taps
+L is 28, 4 cycles inside the specification's limit of 32, and at 10 taps it
+reaches 32 exactly. The sequence seeding stage S3 is explained in section 6.3.
+
+The estimate for subcarrier k cannot be formed before the window's last pilot,
+at subcarrier p_max, has passed S5. Inside the band p_max lies about
+``NUM_TAPS`` subcarriers above k. At the lower band edge the window is held at
+w = 0, so p_max = 2 × ``NUM_TAPS`` - 2 + δ, and the distance is largest at
+k = 0 with δ = 1, where it is 2 × ``NUM_TAPS`` - 1. At the upper edge p_max
+never passes N_SC - 1. Because a symbol arrives without gaps, a lookahead of
+2 × ``NUM_TAPS`` - 1 beats completes the window of every subcarrier.
+
+The phase accumulator and the sine lookup run alongside S23 to S25 and add no
+latency. The tracking loop provides each symbol's start phase and slope within
+12 cycles of the symbol's S2, and the rotator takes them when the symbol's
+first beat reaches S23, which is at least 17 cycles after S2 at 6 taps.
+
+3.2 Throughput
+--------------
+
+The block accepts one beat per cycle and never back-pressures a running stream.
+Back-to-back symbols of 1,272 subcarriers therefore give their first estimate
+beats 1,272 cycles apart, plus any gap the demapper leaves, against the limit
+of 1,300. The spacing is measured between first estimate beats, so L does not
+add to it.
+
+3.3 Multiply stages
+-------------------
+
+The multiply-and-sum (S23, S24) and the rotator's complex multiply (S26, S27)
+are each one carry-save tree. Partial products are reduced three to two by full
+adders at each level, a final carry-propagate adder closes the tree, and a
+register is placed at a chosen level, as described in the reference documents
+"Partitioned multiplier, product terms" and "Partitioned multiplier, add-reduce
+stages". The register level is a parameter of ``csa_sum``.
+
+Every stage of these trees must use at least 60% of the 889 ps period, which is
+533 ps at SS after routing. The register level is chosen so that both stages of
+each tree pass that floor. A stage that falls short is merged with its
+neighbour, never padded.
+
+3.4 Fanout and copies
+---------------------
+
+Every cycle the window (``NUM_TAPS`` pilots of 32 bits) and the kernel word
+reach all 2 × ``NUM_TAPS`` multipliers. Each tap multiplies an I and a Q pilot,
+so with a plain partial-product array a tap bit drives 32 gates and a pilot bit
+12, against the limit of 24 sinks per estimate-path register. Both are
+registered once at their source (S21) and again at each multiplier group (S22).
+With the I and Q multipliers in separate groups each copy of a tap bit drives
+16 gates, and the copies also shorten the wires across the lower half. The
+copies are kept apart through synthesis. Stream valid and symbol start travel
+as one register per stage, never as one net.
+
+3.5 Port timing
+---------------
+
+The port budgets follow from the period, the external delays and the setup
+uncertainty, as given below.
+
+=================  =========================  ================================================
+Path               Budget                     Placement that meets it
+=================  =========================  ================================================
+RE pins to S1      889 - 310 - 27 = 552 ps    S1 registers at the inner corner, beside the
+                                              RE pins
+S28 to pins        889 - 445 - 27 = 417 ps    output registers directly above their pins,
+                                              the budget covering clock insertion,
+                                              clock-to-output and wire
+APB pins           10 - 4.5 = 5.5 ns          register file beside the APB pins
+=================  =========================  ================================================
+
+==========
+4 Memories
+==========
+
+4.1 Macros
+----------
+
+The block holds five single-port kit SRAM macros with one access per cycle each.
+They are listed below.
+
+================================  ================  ================  ===================  ==================================
+Instance                          Wrapper           Macro             Owner                Use
+================================  ================  ================  ===================  ==================================
+``u_dmrs_ram0``, ``u_dmrs_ram1``  ``sram_256x64``   fakeram_256x64    ``dmrs_buffer``      one symbol's DMRS pilot estimates
+``u_trs_ram0``, ``u_trs_ram1``    ``sram_256x64``   fakeram_256x64    ``trs_correlator``   earlier TRS symbols' LS estimates
+``u_kernel_ram``                  ``sram_256x128``  fakeram_256x128   ``wiener_interp``    Wiener kernels
+================================  ================  ================  ===================  ==================================
+
+The read data of a macro is undefined after a cycle without chip enable, so
+every reader captures the data in the cycle after its read. Address and write
+enable are never unknown while chip enable is high, and every write is a full
+word. The macros have a typical-only Liberty view, so their arcs carry a 10%
+derate, and every figure that rests on them is an estimate.
+
+4.2 DMRS buffer
+---------------
+
+DMRS pilot m is stored in bank (m >> 1) & 1 at address m >> 2, in the low half
+of the word (bits [31:0]) for even m and the high half for odd m. The two banks
+hold 2 × 256 × 2 = 1,024 pilots against the largest symbol's 636, whose last
+pilot lands at address 158. One bank of 512 places would not hold the symbol,
+and interleaving word pairs between the two banks evens their load.
+
+A DMRS pilot arrives every second beat and a word holds two, so a bank takes at
+most one read and one write every eight cycles in an averaging symbol and one
+read every eight cycles in other symbols. Reads are issued ahead, so that the
+stored pilot reaches S5 with its beat.
+
+4.3 TRS store
+-------------
+
+Each bank of the TRS store holds one symbol's LS estimates, two to a word. A
+symbol of 318 pilots fills 159 of the 256 words, against 512 places a bank. The
+current TRS symbol is written into the bank that does not hold the stored
+symbol, while the stored symbol is read for the frequency correlation. A TRS
+pilot arrives every fourth beat, so each bank sees at most one access every
+eight cycles.
+
+4.4 Kernel memory
+-----------------
+
+The kernel memory is addressed by {DELAY_CLASS[1:0], POS[5:0]} (section 2.6).
+Each of the four classes uses 2 × ``NUM_TAPS`` + 1 of its 64 words, 17 at 8
+taps and 21 at 10. The stream reads one word for every accepted beat while the
+estimator is enabled, with the address presented at S20 and the data used at
+S21, and it never reads the memory while disabled.
+
+Software loads the kernels through the register file. An access completes only
+when the ``dsp_clk`` side reports that it is disabled, idle and out of reset,
+and otherwise it ends at once with an error, so the bus never waits on the
+stream. The access rules are specified in the Cornwallite-CHEST Interface,
+section 7.
+
+=========================
+5 Tracking and rotation
+=========================
+
+The correlator measures the TRS pilots, and the loop filters turn the
+measurements into two rates. f is the phase step per symbol (frequency offset),
+and g is the change of the timing slope per symbol, in phase per subcarrier
+(timing drift). The rotator turns subcarrier k of symbol l by the phase below,
+where φ and Δs count from the epoch set by the DMRS buffer.
+
+::
+
+    θ(l, k) = φ(l) + (k - K_DC) Δs(l)
+
+The estimate therefore carries the drift since the buffer's epoch, and the
+equalizer's division removes it from the data.
+
+5.1 Correlation
+---------------
+
+The correlator works on the LS estimates p[m] of the TRS pilots, reduced to 12
+bits. The time correlation accumulates over the symbol the product of each
+pilot with its neighbour four subcarriers down. A TRS symbol pairs when, at its
+start, a stored TRS symbol is valid with the same slot and a smaller symbol
+index. A paired symbol also accumulates the frequency correlation against the
+stored symbol, over a span of l - l_stored symbols (1 to 13).
+
+::
+
+    q[m]     = sat12(rnd(p[m], 4))                          on I and Q
+    CT       = sum of q[m] × conj(q[m - 1])         over m = 1 .. M - 1
+    CF       = sum of q[m] × conj(q_stored[m])      over m = 0 .. M - 1
+    a × conj(b):  re = ar br + ai bi,  im = ai br - ar bi   exact
+
+A TRS symbol is never paired with one of an earlier slot, so the first TRS
+symbol of a slot only measures its slope.
+
+5.2 Angle computation
+---------------------
+
+One iterative CORDIC in vectoring mode takes the angle of CT and then of CF,
+20 iterations and one load cycle each, so 21 cycles an angle. The angle is
+computed as follows, with 37-bit internal registers because x grows by 1.647.
+
+::
+
+    x, y = re, im                 34-bit
+    z    = 0
+    if x < 0:  x, y, z = -x, -y, 0x800000
+    for i = 0 .. 19:
+        if y >= 0:  x, y, z = x + rnd(y, i), y - rnd(x, i), z + A[i]
+        else:       x, y, z = x - rnd(y, i), y + rnd(x, i), z - A[i]
+    angle = z mod 2^24
+    A[i]  = round(atan(2^-i) / (2π) × 2^24)
+
+5.3 Loop filters
+----------------
+
+At the undamaged end of a TRS symbol the loop takes a_t = angle(CT). If the
+symbol paired and the stored symbol is still valid, the loop also takes
+a_f = angle(CF) and updates both filters as follows.
+
+::
+
+    R        = RECIP[span]        RECIP[n] = round(65536 / n), n = 1 .. 13
+    fm       = rnd(sign24(a_f) × R, 16)
+    gm       = rnd(sign24(a_t - a_t_stored) × R, 18)
+    f_filter = wrap24(f_filter + rnd(sign25(fm - f_filter), FREQ_SHIFT))
+    g_filter = wrap24(g_filter + rnd(sign25(gm - g_filter), TIME_SHIFT))
+
+Such a symbol produces an update, which advances UPDATE_COUNT. At every
+undamaged end the symbol, with its slot, symbol index, a_t and bank, becomes
+the stored TRS symbol. A damaged TRS symbol marks the stored symbol invalid and
+produces no update.
+
+fm is the phase change per symbol. a_t spans four subcarriers, so gm takes two
+more bits of shift than fm and is the slope change per subcarrier per symbol. A
+static delay gives the same slope in both TRS symbols of a slot, so gm is 0 and
+no timing correction follows. The DMRS pilots already carry a static slope, and
+only a slope change after the epoch needs correcting.
+
+5.4 Commit and update deadline
+------------------------------
+
+The filter values become the applied f and g at the start of the first symbol
+that is the second or later symbol start after the producing symbol's start
+and whose first beat is accepted at least 64 cycles after the producing
+symbol's last beat. Normally this is symbol l + 2. The rule does not depend on
+gap lengths beyond the 64 cycles, so the model matches it exactly. A pending
+commit survives idle time and applies and is discarded only by a ``dsp_clk``
+reset.
+
+The 64 cycles hold the computation from the last beat to the final filter
+values, as budgeted below.
+
+====================================  ===========  ==================
+Step                                  Cycles       Cycles after the
+                                                   last beat
+====================================  ===========  ==================
+Last beat reaches the LS stage (S4)   3            3
+Correlation sums complete             at most 8    11
+CORDIC on CT                          21           32
+CORDIC on CF                          21           53
+Loop filters and result registers     at most 11   64
+====================================  ===========  ==================
+
+The smallest symbol has 72 beats, so an undamaged symbol l + 1 puts the first
+beat of symbol l + 2 at least 73 cycles after the last beat of symbol l. The
+64-cycle condition only defers a commit when symbol l + 1 is cut short.
+
+5.5 Epoch and symbol phase
+--------------------------
+
+At every symbol start (an accepted beat with subcarrier 0) the loop takes these
+steps in order:
+
+1. The pending commit is taken if it is due (f = f_filter, g = g_filter).
+2. The symbol distance is found. A = 14 × slot + l, dn = A - A_last, plus
+   14 × SLOTS_PER_FRAME if negative, and dn = 0 if A_last is unknown. Then
+   A_last = A.
+3. A replacing DMRS symbol sets φ = 0 and Δs = 0. An averaging DMRS symbol
+   sets φ = rnd(f, 1) and Δs = rnd(g, 1). Every other symbol sets
+   φ = wrap24(φ + f × dn) and Δs = wrap24(Δs + g × dn).
+4. The start phase is θ0 = wrap24(φ - K_DC × Δs).
+
+Beat k of the symbol is rotated by θ(k) = wrap24(θ0 + k × Δs). The accumulator
+loads θ0 on the symbol's first beat and adds Δs on every later beat in one
+cycle.
+
+The averaged buffer lies half a symbol before the second DMRS symbol, so that
+symbol starts at f/2 and g/2. The correction pivots on the DC subcarrier K_DC,
+where a timing change has no effect on the phase. Symbol starts can follow each
+other in consecutive cycles when symbols are interrupted, and every one of them
+steps φ and Δs, so the loop accepts one symbol start per cycle. f, g, φ and Δs
+change only at symbol starts.
+
+5.6 Rotator
+-----------
+
+The rotator looks up the sine and cosine of θ in a quarter-wave table of 257
+entries and multiplies, as follows.
+
+::
+
+    idx   = ((θ + 2^13) >> 14) mod 1024
+    q     = idx[9:8]
+    i     = idx[7:0]
+    T[j]  = round(16384 × sin(π j / 512)),   j = 0 .. 256
+    out_I = sat16(rnd(I × cos - Q × sin, 14))
+    out_Q = sat16(rnd(I × sin + Q × cos, 14))
+
+The quadrant selects the table entries as given below.
+
+===  ===============  ===============
+q    cos              sin
+===  ===============  ===============
+0    T[256 - i]       T[i]
+1    -T[i]            T[256 - i]
+2    -T[256 - i]      -T[i]
+3    T[i]             -T[256 - i]
+===  ===============  ===============
+
+Rotation by 0 is the identity. The table has 1,024 steps a turn, so the phase
+error is at most half a step (0.18 degree).
+
+================================
+6 Gold generator
+================================
+
+6.1 Initialization
+------------------
+
+The pilot sequence is the Gold sequence of TS 38.211 section 5.2.1, seeded at
+the start of every symbol. The slot n_s is the TUSER slot field and l the
+symbol field. The initial values are given below.
+
+=====  ===================================================================  ======================
+Type   c_init                                                               TS 38.211
+=====  ===================================================================  ======================
+DMRS   (2^17 (14 n_s + l + 1)(2 N_ID + 1) + 2 N_ID + N_SCID) mod 2^31       section 7.4.1.1.1,
+                                                                            λ = 0
+TRS    (2^10 (14 n_s + l + 1)(2 N_ID + 1) + N_ID) mod 2^31                  section 7.4.1.5.2
+=====  ===================================================================  ======================
+
+The generator keeps 31-bit windows x1w and x2w of the two sequences, bit i
+holding element n + i. Each pilot of the symbol's own comb takes
+c0 = x1w[0] xor x2w[0] and c1 = x1w[1] xor x2w[1], and then both windows
+advance by two elements. Beats that are not pilots of the symbol's type leave
+the windows unchanged.
+
+6.2 Start registers
+-------------------
+
+The sequence index of a pilot counts from common resource block 0. For a
+carrier whose subcarrier 0 lies in common resource block n, the first pilot of
+the band has index m_start = 6n for DMRS and 3n for TRS. Its elements start at
+n0 = 1600 + 2 × m_start, which is 1600 + 12n for DMRS and 1600 + 6n for TRS.
+Software writes two start registers for each sequence, computed as follows.
+
+::
+
+    p1(x)   = x^31 + x^3 + 1
+    p2(x)   = x^31 + x^3 + x^2 + x + 1
+    X1      bit i = coefficient of x^0 in x^(n0 + i) mod p1,  i = 0 .. 30
+    X2_JUMP = x^n0 mod p2,  bit j = coefficient of x^j
+
+X1 is the window x1w at n0. X2_JUMP turns c_init into the window x2w at n0 as
+follows, with R_i the jump polynomial advanced by i steps.
+
+::
+
+    x2w[i]  = parity(R_i and c_init),   i = 0 .. 30
+    R_0     = X2_JUMP
+    R_(i+1) = R_i × x mod p2     (shift left, and if bit 31 is set, clear it and xor 0xF)
+
+The start values for n = 0 and n = 1 are listed below. The values for n = 0
+are the reset values of both register pairs.
+
+=====  ===========  ===========  ============
+n      Sequence     X1           X2_JUMP
+=====  ===========  ===========  ============
+0      both         0x5E485840   0x0099110E
+1      DMRS         0x1A45E485   0x1110E0E1
+1      TRS          0x11792161   0x26444380
+=====  ===========  ===========  ============
+
+6.3 Seeding cycle
+-----------------
+
+c_init is formed at S2 from the symbol's first beat. At S3 x2w is formed as 31
+parities of R_i and c_init, and x1w is loaded from X1.
+R_1 to R_30 follow from the applied X2_JUMP and stay constant while the
+configuration stands. The windows are therefore ready for a pilot at
+subcarrier 0 when it reaches S4, at the cost of the one stage S3 in the latency
+budget.
+
+=========================================
+7 Protocol errors and flags
+=========================================
+
+7.1 Damage events
+-----------------
+
+A beat with subcarrier 0 always starts a new symbol. A symbol ends at its beat
+with subcarrier N_SC - 1. A beat with any other subcarrier while no symbol is
+in progress is outside a symbol, as after a reset or after a symbol has ended.
+
+A symbol in progress becomes damaged at the first of the following events:
+
+* a gap, which is a cycle without an accepted beat while the symbol is in
+  progress
+* TLAST on a beat whose subcarrier is not N_SC - 1, or no TLAST on subcarrier
+  N_SC - 1
+* a subcarrier out of place, which is a subcarrier other than the previous one
+  plus 1, a slot or symbol field that differs from the symbol's first beat, or
+  a subcarrier of N_SC or more
+* a symbol field of 14 or more, which damages the symbol from its first beat
+* a beat with subcarrier 0 before the symbol has ended, which interrupts it
+
+The cycle of that event is the symbol's damage event. It is the gap cycle, the
+cycle of the offending beat, or the cycle of the interrupting beat. A damaged
+symbol stays in progress until a beat with subcarrier N_SC - 1 or subcarrier 0
+arrives. A symbol that reaches subcarrier N_SC - 1 without a damage event ends
+undamaged.
+
+7.2 Flags
+---------
+
+Every estimate beat carries the flags below, where t_k is the cycle in which
+beat k was accepted and p_max is the last pilot of its window (section 2.6).
+
+=========  ======================================================================
+Flag       Set when
+=========  ======================================================================
+ERROR      the beat is outside a symbol, or its symbol was damaged in or before
+           the beat's cycle
+INVALID    ERROR is set, or the estimate is built from an empty DMRS buffer, or
+           the beat's symbol has its damage event in a cycle t with
+           t_k < t ≤ t_k + max(0, p_max - k)
+DMRS       DMRS_MASK[l] is set and l < 14
+TRS        TRS_MASK[l] is set, DMRS_MASK[l] is clear and l < 14
+=========  ======================================================================
+
+The third INVALID condition marks every estimate whose window needs a pilot that
+arrives at or after the damage. The estimate data is zero when INVALID is set.
+
+7.3 Effects on state
+--------------------
+
+A damaged DMRS symbol leaves the DMRS buffer empty (section 2.5), and a damaged
+TRS symbol invalidates the stored TRS symbol without an update (section 5.3).
+A damaged symbol still steps φ and Δs at its start and counts as a symbol start
+for the commit rule. ERROR_COUNT advances once for each damaged symbol and once
+for each run of beats outside a symbol, a run ending when a symbol starts.
+
+=======================
+8 Resets and crossings
+=======================
+
+8.1 Reset distribution
+----------------------
+
+Each reset pin enters its domain through its own ``reset_sync``, two flops with
+asynchronous clear and synchronous release, whose output is active high.
+``apb_rst_n`` is also synchronized into ``dsp_clk`` to detect power-on. Every
+other register uses a synchronous reset from its domain's synchronized reset,
+because no ASAP7 scan flop has an asynchronous reset. The only exception is
+``s_axis_re_tready``, which is cleared asynchronously by the synchronized
+``dsp_clk`` reset. The synchronized reset is ORed into every clock-gate enable
+of its domain and the synchronizers are never gated, so a reset reaches every
+register while the stream is idle.
+
+8.2 Reset effects
+-----------------
+
+A reset of one domain alone leaves the other running. The effect of each reset
+is given in the table below. Both resets count as power-on when the two
+synchronized resets are active together in one ``dsp_clk`` cycle.
+
+=====================  ===================================================  ==============================
+Reset                  Cleared                                              Kept
+=====================  ===================================================  ==============================
+``dsp_clk`` alone      beats in flight (they produce no estimate), symbol   applied configuration, kernel
+                       state, DMRS buffer valid flag, stored TRS symbol,    memory, crossing data
+                       f, g, both filters, φ, Δs, pending commit, A_last,   registers, all ``apb_clk``
+                       ERROR_COUNT, UPDATE_COUNT, idle counter, the         state
+                       ``dsp_clk`` side of every handshake
+``apb_clk`` alone      registers to their reset values, interrupt, status   all ``dsp_clk`` state, the
+                       copy, pending apply withdrawn                        symbol in flight
+Power-on               both of the above, and the applied configuration     kernel memory contents, which
+                       to the register reset values (ENABLE = 0)            are undefined at power-on
+=====================  ===================================================  ==============================
+
+After a ``dsp_clk`` reset, beats up to the next subcarrier-0 beat are outside
+a symbol, and estimates built from the empty buffer are invalid. Valid
+estimates resume once a DMRS symbol has ended undamaged. The timing at the
+ports is specified in the Cornwallite-CHEST Interface, section 9.
+
+8.3 Crossings
+-------------
+
+Every signal that crosses between the clocks is listed below. Nothing else
+crosses.
+
+=================  ================  ==========================  ============================================
+Crossing           Direction         Kind                        Content
+=================  ================  ==========================  ============================================
+Apply              apb to dsp        four-phase handshake        staged configuration
+Status             dsp to apb        four-phase handshake        ENABLED, IDLE, ERROR_COUNT, UPDATE_COUNT,
+                                                                 f, g
+Kernel access      both ways         four-phase handshake        write, address and word, then accepted or
+                                                                 refused and the read word
+DSP_RESET          dsp to apb        ``sync_2ff``                synchronized ``dsp_clk`` reset
+Resets             pins              ``reset_sync``              ``dsp_rst_n`` into ``dsp_clk``,
+                                                                 ``apb_rst_n`` into both clocks
+=================  ================  ==========================  ============================================
+
+Every handshake transfer is idempotent, and the data registers of a crossing
+are not reset, so either side can be reset in mid-handshake without a lost,
+corrupted or duplicated effect. A responder serves a request that is high when
+it leaves reset, except on the kernel channel (Cornwallite-CHEST Interface,
+section 7). After its own reset a requester keeps its request low and its data
+unchanged for at least four cycles of the other clock, and until the
+acknowledge is low, before it starts a transfer. Four ``apb_clk`` cycles are
+40 ns or 45 ``dsp_clk`` cycles, so the ``dsp_clk`` side waits 48 cycles.
+Four ``dsp_clk`` cycles are shorter than one ``apb_clk`` cycle, so the
+``apb_clk`` side waits 2 cycles. A short reset of one side therefore cannot
+raise a request with new data while the other side still captures the previous
+transfer.
+
+8.4 Apply
+---------
+
+The ``dsp_clk`` side takes the held configuration only when it is idle, which
+is when no beat has been accepted in the last 64 cycles. The idle counter is
+cleared by a ``dsp_clk`` reset, so the block is not idle until 64 cycles after
+the reset ends. 64 cycles exceed L, so no beat is in flight when the
+configuration changes, and they cover the update deadline (section 5.4), so
+every loop update has been computed. An update that is computed but not yet
+committed is kept through the apply. Software applies between slots.
+
+==============================
+9 Clocking, gating and scan
+==============================
+
+9.1 Clocks and modes
+--------------------
+
+The clocks and modes are used with the names below in the constraints and the
+sign-off configuration.
+
+=============  ==========  ===========================================================
+Name           Kind        Value
+=============  ==========  ===========================================================
+``dsp_clk``    clock       889 ps in ``func``, 10 ns in ``shift``
+``apb_clk``    clock       10 ns in both modes, asynchronous to ``dsp_clk``
+``func``       mode        ``scan_en`` = 0
+``shift``      mode        ``scan_en`` = 1, both clocks at 100 MHz
+=============  ==========  ===========================================================
+
+9.2 Clock gating
+----------------
+
+Every unit has its own ``clock_gate`` (an ICGx1 cell with SE tied to
+``scan_en``), enabled by the unit's pipeline valid or symbol type or by the
+domain's synchronized reset. All ``dsp_clk`` registers therefore stop between
+bursts. Register groups of the register file are gated by their write selects
+and by the ``apb_clk`` reset.
+
+9.3 Scan
+--------
+
+The design has full scan. Plain flops are swapped for SDFH scan flops and
+stitched by location after placement, in 8 chains of balanced length that never
+mix clocks. ``scan_in`` and ``scan_out`` exist in the RTL with the outputs tied
+low and are listed as inserted. No chain ends on the first flop of a
+synchronizer. The reset synchronizer flops and ``s_axis_re_tready`` have
+asynchronous clears, which no ASAP7 scan flop has, so they stay out of the
+chains. In ``shift`` mode SE opens every clock gate, and both reset pins are
+held high. The chains are checked by a shift simulation through every chain.
+
+9.4 Threshold voltages
+----------------------
+
+SLVT cells stay at or below 32% of all cells. LVT and RVT cells are not
+restricted.
+
+=========================================
+10 Floorplan, power grid and clock tree
+=========================================
+
+10.1 Outline
+------------
+
+The die is an L. With a bounding box of W × H, the upper-right quarter
+[W/2, W] × [H/2, H] is the notch for the FFT engine's buffer SRAMs and is not
+part of the die, so the L area is 3WH/4. W and H are set for a utilization of
+54% of the L area, counting cells and macros over the core, and are fixed at
+RTL freeze.
+
+The kernel SRAM is 84 µm tall, 84.24 µm on the 0.27 µm row grid, and must fit
+in one half of the height with its halo, so H is at least 173 µm. W follows
+from the area.
+
+::
+
+    W = (A_cells + A_macros) / (0.54 × 0.75 × H)
+
+The macro areas are listed below.
+
+=================  =====  ===============  ==============
+Macro              Count  Size (µm)        Area (µm²)
+=================  =====  ===============  ==============
+fakeram_256x64     4      16.72 × 42.00    2,808.96
+fakeram_256x128    1      16.72 × 84.00    1,404.48
+Total              5                       4,213.44
+=================  =====  ===============  ==============
+
+With the planned 50,000 cells at about 0.13 µm² each (6,500 µm²), the L area
+is 19,840 µm². A square L would then be 163 µm high, too low for the kernel
+SRAM, and H = 173 µm gives W = 153 µm. These are estimates. The outline as
+built is recorded in the table below, whose values are set at the first
+synthesis.
+
+.. list-table:: Outline as built (set at the first synthesis)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - ``NUM_TAPS``
+     - set at the first synthesis
+   * - Cells
+     - set at the first synthesis
+   * - Cell area (µm²)
+     - set at the first synthesis
+   * - W (µm)
+     - set at the first synthesis
+   * - H (µm)
+     - set at the first synthesis
+   * - Utilization of the L area
+     - set at the first synthesis
+
+10.2 Placement
+--------------
+
+Each group is placed as given below. The floorplan script finds every object by
+query.
+
+===========================================  ===================================================
+Group                                        Place
+===========================================  ===================================================
+RE pins, input stage, Gold generator, LS     at the inner corner (W/2, H/2)
+DMRS SRAMs                                   lower-right quarter, side by side, hanging from
+                                             the notch's horizontal edge just east of the RE
+                                             pins
+Kernel SRAM                                  flush with the right edge of the lower-right
+                                             quarter
+Interpolator                                 lower half, window at the top near the DMRS
+                                             SRAMs, multiplier array below, sums feeding the
+                                             rotator
+Rotator and output registers                 bottom band around x = W/2, above the estimate
+                                             pins
+TRS SRAMs, correlator and loop               upper-left quarter, SRAMs side by side hanging
+                                             from its top edge
+Register file and crossings                  upper-left quarter, beside the APB pins
+===========================================  ===================================================
+
+The interpolator and rotator hold about 34,000 of the 50,000 cells, so every
+unit that does not feed them is placed in the upper-left quarter. With three
+macros in the lower half and two in the upper-left quarter, the estimate above
+gives 55% in the lower half and 53% in the upper-left quarter.
+
+Every macro is placed in orientation R0, with its pins on its west side. The
+DMRS SRAMs face the inner corner and the kernel SRAM faces the interpolator. A
+routing channel is left between each pair of side-by-side SRAMs for the pins of
+the eastern one. Macros sit flush with a die edge, so that no short rows lie
+beside them, and keep a halo of about five buffer widths at their pins for hold
+repair.
+
+10.3 Pins
+---------
+
+The pins are placed by interface as given below.
+
+=================================  =====  ======================  ==========================================
+Interface                          Pins   Edge                    Position
+=================================  =====  ======================  ==========================================
+RE input (``s_axis_re_*``)         55     both notch edges        within about 40 µm of the inner corner
+Estimates (``m_axis_est_*``)       58     bottom                  around x = W/2, beneath the rotator
+APB and ``irq``                    82     left                    0.35 H to 0.75 H
+Clocks and resets                  4      left                    ``dsp_clk`` near 0.42 H
+Scan                               17     left                    0.35 H to 0.75 H
+=================================  =====  ======================  ==========================================
+
+The left edge takes 103 pins in 0.4 H, about 69 µm at H = 173 µm, which is
+0.67 µm a pin.
+
+10.4 Power grid
+---------------
+
+Standard cells take their supply from M1 rails along the rows. Straps on M5 and
+M6 join the rails to a mesh on M8 and M9, which carries only power, and the M5
+straps that cross the macros join their M4 supply rails. The grid follows the L
+outline and leaves the notch empty. The block's supply pins are on M9, and
+signals route on M1 to M7.
+
+Static IR drop must stay within 3% of the supply on each rail. The block is one
+level, so the whole budget is its own, from the M9 pins to the cell rails. The
+analysis takes 4 mW for each 256x64 SRAM and 6 mW for the 256x128, 22 mW in
+all, of which 14 mW lies in the lower-right quarter. Cell power is taken from
+the activity of the sustained workload run.
+
+10.5 Clock tree
+---------------
+
+The area centre of the L lies at (5W/12, 5H/12), as the mean of the lower half,
+centred at (W/2, H/4), and the upper-left quarter, centred at (W/4, 3H/4),
+weighted two to one. ``dsp_clk`` enters on the left edge near 0.42 H and runs
+as a straight trunk to that point before the tree, about 64 µm at the
+estimated W. Clock wires are estimated on M5 until the clock nets are routed.
+The SRAM clock pins join the register tree after it is built, each at a buffer
+near the macro's pin side, so that the typical-only macro views do not steer
+the balance of the register tree. Clock gates are placed at the centre of
+their registers. ``apb_clk`` drives only the register file and the ``apb_clk`` side
+of the crossings in the upper-left quarter. Skew and insertion delay are
+measured after the tree is built and recorded with the results.
