@@ -1,0 +1,728 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py
+# Testbench case generator from the reference model
+# ==============================================================================
+
+import argparse
+import dataclasses
+import math
+import pathlib
+import sys
+import time
+
+import numpy
+
+import chest_model as model
+import kernels
+
+OP_WRITE       = 1
+OP_WRITE_ERROR = 2
+OP_READ        = 3
+OP_READ_ERROR  = 4
+OP_POLL        = 5
+OP_APB_RESET   = 6
+OP_WAIT        = 7
+OP_IRQ         = 8
+OP_END         = 15
+
+FULL_MASK      = 0xFFFFFFFF
+STATUS_ENABLED = 0x01
+STATUS_IDLE    = 0x02
+STATUS_RESET   = 0x04
+STATUS_LOCAL   = 0x1F
+IRQ_ALL        = 0x7
+KERNEL_WRITE   = 1 << 31
+
+SYMBOL_SECONDS   = 1e-3 / 14
+SAMPLE_SECONDS   = 1.0 / (2048 * 15e3)
+SUBCARRIER_HZ    = 15e3
+DSP_PER_APB      = 10.0 / 0.889
+POLL_APB_CYCLES  = 150
+OP_APB_CYCLES    = 4
+EVENT_MARGIN     = 100
+
+# Loop state that an event reads must hold this many lines before the event,
+# for the status crossing, and after it, for the APB reads
+SETTLE_BEFORE = 250
+SETTLE_AFTER  = 500
+
+CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def mask_of(*symbols):
+    value = 0
+    for symbol in symbols:
+        value |= 1 << symbol
+    return value
+
+
+def sign_extend(value):
+    return value & FULL_MASK
+
+
+def register_value(config, address):
+    return dict(config.register_values())[address]
+
+
+def tuser(slot, symbol, subcarrier):
+    return (slot << 15) | (symbol << 11) | subcarrier
+
+
+# ==============================================================================
+# APB operations
+# ==============================================================================
+
+@dataclasses.dataclass
+class Op:
+    code:    int
+    address: int = 0
+    mask:    int = 0
+    data:    object = 0
+
+    def encode(self, status=None):
+        data = self.data(status) if callable(self.data) else self.data
+        return (self.code << 92) | (self.address << 80) | (self.mask << 32) | (data & FULL_MASK)
+
+
+def write(address, data):
+    return Op(OP_WRITE, address, 0, data)
+
+
+def write_error(address, data):
+    return Op(OP_WRITE_ERROR, address, 0, data)
+
+
+def read(address, data, mask=FULL_MASK):
+    return Op(OP_READ, address, mask, data)
+
+
+def read_error(address, data=0, mask=FULL_MASK):
+    return Op(OP_READ_ERROR, address, mask, data)
+
+
+def poll(address, mask, data):
+    return Op(OP_POLL, address, mask, data)
+
+
+def apb_reset(cycles):
+    return Op(OP_APB_RESET, 0, 0, cycles)
+
+
+def wait(cycles):
+    return Op(OP_WAIT, 0, 0, cycles)
+
+
+def irq(level):
+    return Op(OP_IRQ, 0, 1, level)
+
+
+def end():
+    return Op(OP_END)
+
+
+def read_loop_state():
+    return [
+        read(model.REG_FREQ_STEP, lambda status: sign_extend(status.freq_step)),
+        read(model.REG_TIME_DRIFT, lambda status: sign_extend(status.time_drift)),
+    ]
+
+
+def read_counts():
+    return read(model.REG_STATUS, lambda status: status.update_count << 16 | status.error_count << 8,
+                mask=0x00FFFF00)
+
+
+def list_cycles(ops):
+    apb_cycles = 0
+    for op in ops:
+        if op.code == OP_POLL:
+            apb_cycles += POLL_APB_CYCLES
+        elif op.code in (OP_WAIT, OP_APB_RESET):
+            apb_cycles += op.data + 1
+        else:
+            apb_cycles += OP_APB_CYCLES
+    return math.ceil(apb_cycles * DSP_PER_APB)
+
+
+def loaded_addresses(config, num_taps):
+    return [config.delay_class << 6 | position for position in range(2 * num_taps + 1)]
+
+
+def setup_ops(config, memory, num_taps, readback=False, before_apply=(), after_apply=()):
+    identity = 0xC4E5 << 16 | model.latency(num_taps) << 8 | num_taps
+    ops = [read(model.REG_ID, identity)]
+
+    # Configuration
+    for address, value in config.register_values():
+        if address != model.REG_CTRL:
+            ops.append(write(address, value))
+    ops.append(poll(model.REG_STATUS, STATUS_LOCAL, STATUS_IDLE))
+
+    # Kernel words of the delay class
+    for address in loaded_addresses(config, num_taps):
+        for i in range(4):
+            ops.append(write(model.REG_KERNEL_DATA + 4 * i, (memory[address] >> (32 * i)) & FULL_MASK))
+        ops.append(write(model.REG_KERNEL_CMD, KERNEL_WRITE | address))
+    if readback:
+        address = config.delay_class << 6 | num_taps
+        ops.append(write(model.REG_KERNEL_CMD, address))
+        for i in range(4):
+            ops.append(read(model.REG_KERNEL_DATA + 4 * i, (memory[address] >> (32 * i)) & FULL_MASK))
+
+    # Enable and apply
+    ops.append(write(model.REG_CTRL, 1))
+    ops.extend(before_apply)
+    ops.append(write(model.REG_APPLY, 1))
+    ops.extend(after_apply)
+    ops.append(poll(model.REG_APPLY, 1, 0))
+    ops.append(poll(model.REG_STATUS, STATUS_LOCAL, STATUS_ENABLED | STATUS_IDLE))
+    ops.append(write(model.REG_IRQ_STATUS, IRQ_ALL))
+    ops.append(end())
+    return ops
+
+
+# ==============================================================================
+# Channel
+# ==============================================================================
+
+def round_half_away(values):
+    return numpy.sign(values) * numpy.floor(numpy.abs(values) + 0.5)
+
+
+class Channel:
+
+    def __init__(self, seed, delays_us=(0.0,), powers_db=(0.0,), freq_offset_hz=0.0, snr_db=None,
+                 drift_samples=0.0, steps=(), amplitude=9000.0, integer_gain=False):
+        self.rng = numpy.random.default_rng(seed)
+        powers = 10.0 ** (numpy.array(powers_db) / 10.0)
+        phases = self.rng.uniform(0.0, 2 * math.pi, len(powers))
+        gains = numpy.sqrt(powers / powers.sum()) * numpy.exp(1j * phases)
+        self.delays = numpy.array(delays_us) * 1e-6
+        self.gains = gains
+        self.freq_offset_hz = freq_offset_hz
+        self.snr_db = snr_db
+        self.drift_samples = drift_samples
+        self.steps = steps
+        self.amplitude = amplitude
+        self.integer_gain = integer_gain
+
+    def timing_offset(self, absolute):
+        samples = self.drift_samples * absolute
+        for start, step in self.steps:
+            if absolute >= start:
+                samples += step
+        return samples * SAMPLE_SECONDS
+
+    # Timing phase pivots on the DC subcarrier k_dc
+    def response(self, absolute, n_sc, k_dc):
+        frequencies = (numpy.arange(n_sc) - k_dc) * SUBCARRIER_HZ
+        delays = self.delays + self.timing_offset(absolute)
+        paths = self.gains[None, :] * numpy.exp(-2j * math.pi * frequencies[:, None] * delays[None, :])
+        rotation = numpy.exp(2j * math.pi * self.freq_offset_hz * absolute * SYMBOL_SECONDS)
+        return self.amplitude * paths.sum(axis=1) * rotation
+
+    # Resource elements of one symbol: y = H x + noise
+    def symbol_words(self, config, slot, symbol):
+        n_sc = config.n_sc
+        kind = config.symbol_kind(symbol)
+        signs = 1 - 2 * self.rng.integers(0, 2, (n_sc, 2))
+        for index, (bit_0, bit_1) in enumerate(model.reference_bits(config, slot, symbol)):
+            subcarrier = model.pilot_subcarrier(config, kind, index)
+            signs[subcarrier] = (1 - 2 * bit_0, 1 - 2 * bit_1)
+        qpsk = signs[:, 0] + 1j * signs[:, 1]
+        truth = self.response(14 * slot + symbol, n_sc, config.k_dc)
+
+        # Integer gains make y = G (a + jb) exact, so LS returns G whatever the
+        # reference bits, and a static channel gives equal TRS angles
+        if self.integer_gain:
+            gain = round_half_away(truth.real / math.sqrt(2)) + 1j * round_half_away(truth.imag / math.sqrt(2))
+            received = gain * qpsk
+        else:
+            received = truth * qpsk / math.sqrt(2)
+            if self.snr_db is not None:
+                deviation = self.amplitude / math.sqrt(2 * 10.0 ** (self.snr_db / 10.0))
+                received = received + deviation * (self.rng.standard_normal(n_sc)
+                                                   + 1j * self.rng.standard_normal(n_sc))
+        value_i = numpy.clip(round_half_away(received.real), -32768, 32767).astype(int)
+        value_q = numpy.clip(round_half_away(received.imag), -32768, 32767).astype(int)
+        words = [model.pack_iq(int(i), int(q)) for i, q in zip(value_i, value_q)]
+        return words, truth
+
+
+# ==============================================================================
+# Case builder
+# ==============================================================================
+
+@dataclasses.dataclass
+class EventList:
+    line: int
+    ops:  list
+
+
+class Case:
+
+    def __init__(self, name, config, channel, num_taps, readback=False, before_apply=(),
+                 after_apply=()):
+        self.name = name
+        self.config = config
+        self.stream_config = config
+        self.channel = channel
+        self.num_taps = num_taps
+        memory = kernels.kernel_memory(num_taps)
+        self.setup = setup_ops(config, memory, num_taps, readback, before_apply, after_apply)
+        self.loaded = {address: memory[address] for address in loaded_addresses(config, num_taps)}
+        self.lines = []
+        self.events = []
+        self.pending_event = False
+        self.pending_apply = None
+        self.truth = {}
+
+    def add(self, line):
+        if self.pending_event:
+            line.event = len(self.events)
+            self.events[-1].line = len(self.lines)
+            line.apply = self.pending_apply
+            self.pending_event = False
+            self.pending_apply = None
+        self.lines.append(line)
+
+    def emit(self, lines):
+        for line in lines:
+            self.add(line)
+
+    def idle(self, count):
+        for _ in range(count):
+            self.add(model.Line())
+
+    def reset(self, count):
+        for _ in range(count):
+            self.add(model.Line(reset=1))
+
+    def event(self, ops, apply=None):
+        if len(self.events) == 15:
+            raise ValueError(f"{self.name}: more than 15 event lists")
+        self.events.append(EventList(-1, list(ops) + [end()]))
+        self.pending_event = True
+        self.pending_apply = apply
+
+    def symbol_lines(self, slot, symbol):
+        config = self.stream_config
+        words, truth = self.channel.symbol_words(config, slot, symbol)
+        self.truth[(slot, symbol)] = truth
+        lines = []
+        for subcarrier, word in enumerate(words):
+            last = int(subcarrier == config.n_sc - 1)
+            lines.append(model.Line(valid=1, data=word, user=tuser(slot, symbol, subcarrier), last=last))
+        return lines
+
+    def symbols(self, slot, symbols):
+        for symbol in symbols:
+            self.emit(self.symbol_lines(slot, symbol))
+
+
+# ==============================================================================
+# Cases
+# ==============================================================================
+
+def case_workload(num_taps):
+    config = model.Config(enable=1, n_rb=106, dmrs_mask=mask_of(2, 11), trs_mask=mask_of(4, 8),
+                          dmrs_n_id=311, trs_n_id=77, delay_class=1, k_dc=636)
+    channel = Channel(101, delays_us=(-0.25, 0.0, 0.2, 0.45), powers_db=(-4.0, 0.0, -3.0, -8.0),
+                      freq_offset_hz=100.0, snr_db=25.0)
+    case = Case("workload", config, channel, num_taps, readback=True)
+    case.idle(16)
+    case.symbols(3, range(14))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [read_counts()])
+    case.idle(SETTLE_AFTER)
+    return case
+
+
+def case_dmrs_average(num_taps):
+    config = model.Config(enable=1, n_rb=12, dmrs_mask=mask_of(2, 3, 11), trs_mask=mask_of(4, 8),
+                          dmrs_n_id=1001, dmrs_n_scid=1, trs_n_id=5, freq_shift=0, time_shift=1,
+                          delay_class=1, k_dc=72)
+    channel = Channel(102, delays_us=(0.0, 0.3), powers_db=(0.0, -4.0), freq_offset_hz=100.0,
+                      snr_db=30.0)
+    case = Case("dmrs_average", config, channel, num_taps)
+    case.idle(16)
+    case.symbols(0, range(2, 14))
+    case.idle(200)
+    case.symbols(1, (2, 3, 4, 8, 10, 11, 12))
+    case.idle(200)
+    case.symbols(2, (3, 4, 5))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [read_counts()])
+    case.idle(SETTLE_AFTER)
+    return case
+
+
+def case_trs_slots(num_taps):
+    config = model.Config(enable=1, n_rb=24, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
+                          dmrs_n_id=42, trs_n_id=513, freq_shift=1, time_shift=0, delay_class=1,
+                          k_dc=144)
+    channel = Channel(103, delays_us=(-0.1, 0.2), powers_db=(0.0, -6.0), freq_offset_hz=300.0,
+                      snr_db=35.0, drift_samples=0.08)
+    case = Case("trs_slots", config, channel, num_taps)
+    case.idle(16)
+    for slot in (1, 7):
+        case.symbols(slot, (2, 4, 8, 9, 10, 11))
+        case.idle(SETTLE_BEFORE + 50)
+        case.event(read_loop_state() + [read_counts(),
+                                        read(model.REG_STATUS, STATUS_ENABLED | STATUS_IDLE,
+                                             mask=STATUS_LOCAL)])
+        case.idle(SETTLE_AFTER + 400)
+    return case
+
+
+def case_static_delay(num_taps):
+    config = model.Config(enable=1, n_rb=12, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
+                          dmrs_n_id=7, trs_n_id=9, freq_shift=2, time_shift=0, delay_class=2,
+                          k_dc=72)
+    # The timing step lies between the TRS symbols of slot 1, since the loop
+    # tracks only a change between the two TRS symbols of one slot
+    channel = Channel(104, delays_us=(0.5,), powers_db=(0.0,), amplitude=20000.0, integer_gain=True,
+                      steps=((14 * 1 + 6, 1.0),))
+    case = Case("static_delay", config, channel, num_taps)
+    case.idle(16)
+    case.symbols(0, range(2, 14))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state())
+    case.idle(SETTLE_AFTER)
+    case.symbols(1, range(2, 14))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state())
+    case.idle(SETTLE_AFTER)
+    return case
+
+
+def case_protocol_errors(num_taps):
+    config = model.Config(enable=1, n_rb=6, dmrs_mask=mask_of(2, 11), trs_mask=mask_of(4, 8),
+                          dmrs_n_id=3, trs_n_id=4, freq_shift=1, time_shift=1, delay_class=0,
+                          k_dc=36)
+    channel = Channel(105, delays_us=(0.0, 0.2), powers_db=(0.0, -3.0), freq_offset_hz=200.0,
+                      snr_db=30.0)
+    carrier = register_value(config, model.REG_CARRIER)
+    register_errors = [
+        read_error(0x0FC),
+        write_error(model.REG_STATUS, 0),
+        write_error(model.REG_CARRIER, (carrier & ~0x7F) | 5),
+        write_error(model.REG_CARRIER, (carrier & ~0x7F) | 107),
+        write_error(model.REG_CARRIER, carrier & ~(0x3F << 16)),
+        write_error(model.REG_CARRIER, (carrier & ~(0x3F << 16)) | 33 << 16),
+        read(model.REG_CARRIER, carrier),
+    ]
+    case = Case("protocol_errors", config, channel, num_taps, before_apply=register_errors)
+    case.idle(16)
+    case.symbols(0, (2,))
+
+    # Gap inside a symbol
+    lines = case.symbol_lines(0, 3)
+    case.emit(lines[:31])
+    case.idle(3)
+    case.emit(lines[31:])
+    case.symbols(0, (4,))
+
+    # TLAST out of place
+    lines = case.symbol_lines(0, 5)
+    lines[40].last = 1
+    case.emit(lines)
+
+    # Subcarrier out of order, then beats outside a symbol
+    lines = case.symbol_lines(0, 6)
+    case.emit(lines[:50] + lines[51:])
+    case.emit(lines[10:20])
+
+    # Symbol field changed inside a symbol
+    lines = case.symbol_lines(0, 7)
+    lines[20].user = tuser(0, 9, 20)
+    case.emit(lines)
+
+    # Damaged TRS symbol
+    lines = case.symbol_lines(0, 8)
+    case.emit(lines[:60])
+    case.idle(1)
+    case.emit(lines[60:])
+
+    # No TLAST on the last subcarrier
+    lines = case.symbol_lines(0, 9)
+    lines[-1].last = 0
+    case.emit(lines)
+
+    # Symbol field out of range
+    case.symbols(0, (14,))
+    case.idle(100)
+
+    # Damaged DMRS symbol, interrupted by the next symbol
+    lines = case.symbol_lines(1, 2)
+    case.emit(lines[:60])
+    case.symbols(1, (3, 4, 8, 11, 12, 13))
+
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [
+        read_counts(),
+        read(model.REG_IRQ_STATUS, 0x3, mask=0x3),
+        irq(0),
+        write(model.REG_IRQ_ENABLE, 0x3),
+        wait(3),
+        irq(1),
+        write(model.REG_IRQ_STATUS, 0x3),
+        wait(3),
+        irq(0),
+        read(model.REG_IRQ_STATUS, 0x0, mask=0x3),
+    ])
+    case.idle(SETTLE_AFTER)
+    return case
+
+
+def case_small_symbol(num_taps):
+    dmrs_x1, dmrs_x2_jump = model.gold_registers(6 * 100)
+    trs_x1, trs_x2_jump = model.gold_registers(3 * 100)
+    config = model.Config(enable=1, n_rb=6, dmrs_offset=1, trs_k0=3, slots_per_frame=20,
+                          dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8), dmrs_n_id=500,
+                          dmrs_n_scid=1, trs_n_id=700, freq_shift=0, time_shift=0, delay_class=0,
+                          k_dc=36, dmrs_x1=dmrs_x1, dmrs_x2_jump=dmrs_x2_jump, trs_x1=trs_x1,
+                          trs_x2_jump=trs_x2_jump)
+    channel = Channel(106, delays_us=(0.0, 0.3), powers_db=(0.0, -2.0), freq_offset_hz=1000.0,
+                      snr_db=30.0, amplitude=45000.0)
+    case = Case("small_symbol", config, channel, num_taps, readback=True)
+    case.idle(16)
+    case.symbols(17, (2, 4, 8, 9, 10, 11, 12, 13))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [read_counts()])
+    case.idle(SETTLE_AFTER)
+    return case
+
+
+def case_dsp_reset(num_taps):
+    config = model.Config(enable=1, n_rb=24, dmrs_mask=mask_of(2, 11), trs_mask=mask_of(4, 8, 12),
+                          dmrs_n_id=65535, trs_n_id=1023, freq_shift=0, time_shift=1, delay_class=1,
+                          k_dc=144)
+    channel = Channel(107, delays_us=(-0.1, 0.15), powers_db=(0.0, -3.0), freq_offset_hz=200.0,
+                      snr_db=30.0, drift_samples=0.05)
+    case = Case("dsp_reset", config, channel, num_taps)
+    case.idle(16)
+
+    # Reset in mid-symbol, then a beat held until tready
+    case.symbols(0, (2, 3))
+    lines = case.symbol_lines(0, 4)
+    case.emit(lines[:150])
+    case.reset(4)
+    case.emit(lines[150:])
+    case.symbols(0, (5, 11, 12, 13))
+    case.idle(300)
+
+    # Non-default loop state, read between its commit and the next update
+    case.symbols(1, (2, 4, 8, 9))
+    lines = case.symbol_lines(1, 10)
+    case.emit(lines[:SETTLE_BEFORE + 10])
+    case.event(read_loop_state())
+    case.emit(lines[SETTLE_BEFORE + 10:])
+    case.symbols(1, (11, 12, 13))
+    case.idle(500)
+
+    # Reset while idle, with kernel and status accesses during it
+    case.reset(2)
+    case.event([
+        wait(3),
+        read(model.REG_STATUS, STATUS_RESET, mask=STATUS_RESET),
+        write_error(model.REG_KERNEL_CMD, KERNEL_WRITE | (config.delay_class << 6) | num_taps),
+        read(model.REG_STATUS, STATUS_RESET, mask=STATUS_RESET),
+    ])
+    case.reset(298)
+    case.idle(SETTLE_BEFORE)
+    case.event(read_loop_state() + [read(model.REG_STATUS, 0, mask=STATUS_RESET)])
+    case.idle(SETTLE_AFTER)
+
+    # Empty buffer, then a new epoch with cleared loop state
+    case.symbols(2, (1, 2, 3))
+    case.idle(64)
+    return case
+
+
+def case_apb_reset(num_taps):
+    config_a = model.Config(enable=1, n_rb=12, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
+                            dmrs_n_id=10, trs_n_id=11, freq_shift=1, time_shift=1, delay_class=1,
+                            k_dc=72)
+    config_b = dataclasses.replace(config_a, dmrs_n_id=20, k_dc=60)
+    config_c = dataclasses.replace(config_a, dmrs_n_id=30)
+    channel = Channel(108, delays_us=(0.0, 0.25), powers_db=(0.0, -3.0), freq_offset_hz=150.0,
+                      snr_db=30.0, drift_samples=0.05)
+    case = Case("apb_reset", config_a, channel, num_taps)
+    case.idle(16)
+
+    # Apply while streaming, held until the gap
+    lines = case.symbol_lines(0, 2)
+    case.emit(lines[:50])
+    case.event([
+        write(model.REG_DMRS_ID, config_b.dmrs_n_id),
+        write(model.REG_TRACKING, register_value(config_b, model.REG_TRACKING)),
+        write(model.REG_APPLY, 1),
+        read(model.REG_APPLY, 1, mask=1),
+        write_error(model.REG_SYMBOLS, 0),
+        write_error(model.REG_APPLY, 1),
+        poll(model.REG_APPLY, 1, 0),
+        read(model.REG_IRQ_STATUS, 0x4, mask=0x4),
+        write(model.REG_IRQ_STATUS, 0x4),
+        read(model.REG_IRQ_STATUS, 0x0, mask=0x4),
+    ], apply=config_b)
+    case.emit(lines[50:])
+    case.symbols(0, range(3, 10))
+    case.idle(1500)
+    case.stream_config = config_b
+
+    # Apply withdrawn by an apb_clk reset while streaming
+    lines = case.symbol_lines(1, 2)
+    case.emit(lines[:50])
+    case.event([
+        write(model.REG_DMRS_ID, config_c.dmrs_n_id),
+        write(model.REG_APPLY, 1),
+        read(model.REG_APPLY, 1, mask=1),
+        apb_reset(3),
+        read(model.REG_CARRIER, register_value(model.Config(), model.REG_CARRIER)),
+        read(model.REG_APPLY, 0, mask=1),
+        write_error(model.REG_KERNEL_CMD, KERNEL_WRITE | (config_a.delay_class << 6) | num_taps),
+    ])
+    case.emit(lines[50:])
+    case.symbols(1, range(3, 10))
+    case.idle(1500)
+
+    # Old configuration still applied
+    case.symbols(2, (2, 3, 4))
+    case.idle(64)
+    return case
+
+
+def case_apply_pending(num_taps):
+    config = model.Config(enable=1, n_rb=24, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
+                          dmrs_n_id=900, trs_n_id=901, freq_shift=0, time_shift=0, delay_class=1,
+                          k_dc=144)
+    config_next = dataclasses.replace(config, k_dc=100)
+    channel = Channel(109, delays_us=(0.0, 0.2), powers_db=(0.0, -5.0), freq_offset_hz=300.0,
+                      snr_db=35.0, drift_samples=0.1)
+
+    # A kernel write just after the enabling apply is refused
+    target = config.delay_class << 6 | num_taps
+    junk = [write(model.REG_KERNEL_DATA + 4 * i, 0x5A5A5A5A) for i in range(4)]
+    case = Case("apply_pending", config, channel, num_taps, before_apply=junk,
+                after_apply=[write_error(model.REG_KERNEL_CMD, KERNEL_WRITE | target)])
+    case.idle(16)
+
+    # Update from symbol 8 pending across the gap and the apply
+    case.symbols(0, (2, 4, 8, 9))
+    case.idle(100)
+    case.event([
+        write(model.REG_TRACKING, register_value(config_next, model.REG_TRACKING)),
+        write(model.REG_APPLY, 1),
+        poll(model.REG_APPLY, 1, 0),
+    ], apply=config_next)
+    case.idle(1500)
+    case.stream_config = config_next
+    case.symbols(0, (10, 11, 12))
+    case.idle(64)
+    return case
+
+
+CASES = {
+    "workload":        case_workload,
+    "dmrs_average":    case_dmrs_average,
+    "trs_slots":       case_trs_slots,
+    "static_delay":    case_static_delay,
+    "protocol_errors": case_protocol_errors,
+    "small_symbol":    case_small_symbol,
+    "dsp_reset":       case_dsp_reset,
+    "apb_reset":       case_apb_reset,
+    "apply_pending":   case_apply_pending,
+}
+
+
+# ==============================================================================
+# Model run and files
+# ==============================================================================
+
+def settled_status(case, result, line):
+    status = result.status[line]
+    if status.freq_step != status.freq_filter or status.time_drift != status.time_filter:
+        raise model.ModelError(f"{case.name} line {line}: loop read while an update is pending")
+    first = max(0, line - SETTLE_BEFORE)
+    last = min(len(result.status), line + SETTLE_AFTER)
+    for index in range(first, last):
+        if result.status[index] != status:
+            raise model.ModelError(f"{case.name} line {line}: status changes at line {index}")
+    return status
+
+
+def check_event_spacing(case):
+    for current, following in zip(case.events, case.events[1:]):
+        needed = list_cycles(current.ops) + EVENT_MARGIN
+        if following.line - current.line < needed:
+            raise model.ModelError(f"{case.name}: event at line {following.line} starts within "
+                                   f"{needed} lines of the one at line {current.line}")
+
+
+def run_case(case):
+    check_event_spacing(case)
+    chest = model.ChestModel(case.config, case.loaded, case.num_taps)
+    result = chest.run(case.lines)
+    return result
+
+
+def stim_word(line, ready):
+    return (line.data | line.user << 32 | line.valid << 52 | line.last << 53 | line.reset << 54
+            | line.event << 56 | ready << 60)
+
+
+def write_case(case, result, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    with open(folder / "regs.hex", "w") as handle:
+        for op in case.setup:
+            handle.write(f"{op.encode():024X}\n")
+
+    with open(folder / "events.hex", "w") as handle:
+        for event in case.events:
+            status = None
+            if any(callable(op.data) for op in event.ops):
+                status = settled_status(case, result, event.line)
+            for op in event.ops:
+                handle.write(f"{op.encode(status):024X}\n")
+        if not case.events:
+            handle.write(f"{end().encode():024X}\n")
+
+    with open(folder / "stim.hex", "w") as handle:
+        for line, ready in zip(case.lines, result.ready):
+            handle.write(f"{stim_word(line, ready):016X}\n")
+        handle.write(f"{1 << 63:016X}\n")
+
+    with open(folder / "expect.hex", "w") as handle:
+        for data, user, last in result.outputs:
+            handle.write(f"{data | user << 32 | last << 56:016X}\n")
+        handle.write(f"{1 << 63:016X}\n")
+
+
+def build(name, num_taps=model.NUM_TAPS):
+    case = CASES[name](num_taps)
+    result = run_case(case)
+    return case, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model")
+    parser.add_argument("names", nargs="*", default=list(CASES), help="cases to write (default: all)")
+    parser.add_argument("--num-taps", type=int, default=model.NUM_TAPS)
+    parser.add_argument("--output", type=pathlib.Path, default=CASE_FOLDER)
+    arguments = parser.parse_args()
+
+    for name in arguments.names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        start = time.time()
+        case, result = build(name, arguments.num_taps)
+        write_case(case, result, arguments.output / name)
+        print(f"{name:16s} {len(case.lines):6d} stim lines {len(result.outputs):6d} beats "
+              f"{len(case.events):2d} event lists {time.time() - start:5.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,177 @@
+# ==============================================================================
+# test_model.py
+# Unit tests of the reference model and its cases
+# ==============================================================================
+
+import math
+import pathlib
+import random
+import sys
+import unittest
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+
+import chest_model as model
+import gen_cases
+import kernels
+
+
+# TS 38.211 section 5.2.1, iterated from n = 0 without any jump
+def plain_gold(c_init, length):
+    x1 = [1] + [0] * 30
+    x2 = [(c_init >> i) & 1 for i in range(31)]
+    for n in range(model.GOLD_NC + length):
+        x1.append((x1[n + 3] + x1[n]) % 2)
+        x2.append((x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2)
+    return [(x1[n + model.GOLD_NC] + x2[n + model.GOLD_NC]) % 2 for n in range(length)]
+
+
+def phase_error(angle, reference):
+    return abs(model.wrap24(angle - reference))
+
+
+class GoldTest(unittest.TestCase):
+
+    def test_default_registers(self):
+        self.assertEqual(model.gold_registers(0), (model.DEFAULT_X1, model.DEFAULT_X2_JUMP))
+
+    def test_jump_matches_plain_iteration(self):
+        generator = random.Random(1)
+        starts = (0, 1, 300, 600, 1650)
+        for m_start in starts:
+            x1_register, x2_jump = model.gold_registers(m_start)
+            for _ in range(4):
+                c_init = generator.randrange(1 << 31)
+                pilots = 48
+                reference = plain_gold(c_init, 2 * (m_start + pilots))
+                gold = model.GoldGenerator(x1_register, x2_jump, c_init)
+                for index in range(pilots):
+                    n = 2 * (m_start + index)
+                    self.assertEqual(gold.next_pilot(), (reference[n], reference[n + 1]),
+                                     f"c_init {c_init:#x}, m_start {m_start}, pilot {index}")
+
+
+class RequantizationTest(unittest.TestCase):
+
+    def test_round(self):
+        cases = [
+            (5, 0, 5),    (-5, 0, -5),
+            (1, 1, 1),    (-1, 1, -1),
+            (3, 1, 2),    (-3, 1, -2),
+            (5, 2, 1),    (-5, 2, -1),
+            (6, 2, 2),    (-6, 2, -2),
+            (7, 2, 2),    (-7, 2, -2),
+            (0, 10, 0),   (511, 10, 0),
+            (512, 10, 1), (-512, 10, -1),
+        ]
+        for value, shift, expected in cases:
+            self.assertEqual(model.rnd(value, shift), expected, f"rnd({value}, {shift})")
+
+    def test_saturate_and_wrap(self):
+        self.assertEqual(model.sat(32767, 16), 32767)
+        self.assertEqual(model.sat(32768, 16), 32767)
+        self.assertEqual(model.sat(-32768, 16), -32768)
+        self.assertEqual(model.sat(-32769, 16), -32768)
+        self.assertEqual(model.sat(2048, 12), 2047)
+        self.assertEqual(model.sat(-2049, 12), -2048)
+        self.assertEqual(model.wrap24(1 << 23), -(1 << 23))
+        self.assertEqual(model.wrap24((1 << 23) - 1), (1 << 23) - 1)
+        self.assertEqual(model.wrap24(-(1 << 23) - 1), (1 << 23) - 1)
+        self.assertEqual(model.wrap24(1 << 24), 0)
+
+    def test_least_squares_saturates(self):
+        self.assertEqual(model.least_squares(-32768, -32768, 1, 1), (32767, 0))
+        self.assertEqual(model.least_squares(32767, 32767, 0, 0), (32767, 0))
+
+
+class CordicTest(unittest.TestCase):
+
+    # Residual of the last step (atan(2^-19), 5.1 units), rounding of the angle
+    # table (4.2 units together) and of the shifted terms at these magnitudes
+    TOLERANCE = 16
+
+    def test_against_atan2(self):
+        generator = random.Random(2)
+        worst = 0
+        for _ in range(2000):
+            magnitude = 2.0 ** generator.uniform(20, 32.5)
+            angle = generator.uniform(-math.pi, math.pi)
+            value_re = int(magnitude * math.cos(angle))
+            value_im = int(magnitude * math.sin(angle))
+            reference = math.atan2(value_im, value_re) / (2 * math.pi) * (1 << 24)
+            error = (model.cordic_angle(value_re, value_im) - reference) % (1 << 24)
+            worst = max(worst, min(error, (1 << 24) - error))
+        print(f"\nCORDIC worst error {worst:.1f} units of 2^-24 turn")
+        self.assertLessEqual(worst, self.TOLERANCE)
+
+    def test_axes(self):
+        for value_re, value_im, expected in ((1 << 30, 0, 0), (0, 1 << 30, 1 << 22),
+                                             (-(1 << 30), 0, 1 << 23), (0, -(1 << 30), 3 << 22)):
+            angle = model.cordic_angle(value_re, value_im)
+            self.assertLessEqual(phase_error(angle, expected), self.TOLERANCE)
+
+
+class RotatorTest(unittest.TestCase):
+
+    def test_rotation_by_zero_is_exact(self):
+        generator = random.Random(3)
+        values = [-32768, -32767, -1, 0, 1, 32766, 32767]
+        values += [generator.randrange(-32768, 32768) for _ in range(200)]
+        for value_i in values:
+            value_q = generator.choice(values)
+            self.assertEqual(model.rotate(value_i, value_q, 0), (value_i, value_q))
+
+    def test_quarter_turns(self):
+        self.assertEqual(model.rotate(1000, 0, 1 << 22), (0, 1000))
+        self.assertEqual(model.rotate(1000, 0, 1 << 23), (-1000, 0))
+        self.assertEqual(model.rotate(1000, 0, 3 << 22), (0, -1000))
+
+
+class KernelTest(unittest.TestCase):
+
+    def test_interior_gain(self):
+        for delay_class in range(4):
+            words = kernels.class_words(model.NUM_TAPS, delay_class)
+            for position in (model.NUM_TAPS - 1, model.NUM_TAPS):
+                taps = [model.signed(words[position] >> (12 * i), 12) for i in range(model.NUM_TAPS)]
+                self.assertAlmostEqual(sum(taps) / 1024, math.sqrt(2), delta=0.05)
+            self.assertTrue(all(word == 0 for word in words[2 * model.NUM_TAPS + 1:]))
+
+
+class CaseTest(unittest.TestCase):
+
+    def test_static_delay_does_not_rotate(self):
+        case, result = gen_cases.build("static_delay")
+        first_update = result.updates[0]
+        self.assertEqual(first_update.time_measure, 0)
+        self.assertEqual(first_update.time_filter, 0)
+        first_slot = [beat for beat in result.beats
+                      if (beat.user >> 15) == 0 and not beat.invalid]
+        self.assertEqual(len(first_slot), 12 * case.config.n_sc)
+        for beat in first_slot:
+            self.assertEqual(beat.theta, 0)
+            self.assertEqual(model.split_iq(beat.output[0]), beat.estimate)
+
+    def test_workload_estimation_error(self):
+        case, result = gen_cases.build("workload")
+        error = {}
+        power = {}
+        for beat in result.beats:
+            if beat.invalid:
+                continue
+            symbol = (beat.user >> 11) & 0xF
+            truth = case.truth[(3, symbol)][beat.user & 0x7FF]
+            estimate = complex(*model.split_iq(beat.output[0]))
+            error[symbol] = error.get(symbol, 0.0) + abs(estimate - truth) ** 2
+            power[symbol] = power.get(symbol, 0.0) + abs(truth) ** 2
+        figures = {symbol: 10 * math.log10(error[symbol] / power[symbol]) for symbol in error}
+        print("\nworkload NMSE against the channel, dB, by symbol:")
+        print("  " + "  ".join(f"{symbol}: {figure:.1f}" for symbol, figure in sorted(figures.items())))
+        epoch = [2, 3, 11, 12]
+        epoch_error = sum(error[symbol] for symbol in epoch) / sum(power[symbol] for symbol in epoch)
+        print(f"  symbols 2, 3, 11, 12 together: {10 * math.log10(epoch_error):.1f} dB")
+        self.assertLess(10 * math.log10(epoch_error), -25.0)
+
+
+if __name__ == "__main__":
+    unittest.main()
