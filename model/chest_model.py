@@ -545,6 +545,10 @@ class ChestModel:
         self.pending_apply = None
         self.apply_cycle = self.cycle
 
+        # A new carrier makes the stored pilots meaningless
+        self.buffer = DmrsBuffer()
+        self.trs_store = TrsStore()
+
     def _reset(self):
         for beat in reversed(self.beats):
             if beat.cycle < self.cycle - (self.latency - 1):

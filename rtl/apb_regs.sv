@@ -26,6 +26,7 @@ module apb_regs
   output logic         irq,
 
   output chest_cfg_t   cfg,
+  output logic         config_taken,
   input  logic         idle,
   input  logic         error_event,
   input  logic         update_event,
@@ -203,7 +204,13 @@ module apb_regs
   assign carrier_invalid = (apb_pwdata[6:0] < 7'd6) | (apb_pwdata[6:0] > 7'd106)
                          | (apb_pwdata[21:16] < 6'd1) | (apb_pwdata[21:16] > 6'd32);
 
-  assign kernel_refused = status.enabled | !status.idle | dsp_reset_synced | kernel_channel_busy;
+  // A pending apply may enable the estimator before any status word shows
+  // it, so a kernel command is refused until the apply has completed.
+  assign kernel_refused = status.enabled
+                        | !status.idle
+                        | dsp_reset_synced
+                        | kernel_channel_busy
+                        | apply_pending;
 
   assign write_error = !mapped
                      | select_read_only
@@ -333,7 +340,8 @@ module apb_regs
   // applied configuration.
   logic applied_clk;
 
-  assign apply_take = apply_request & idle;
+  assign apply_take   = apply_request & idle;
+  assign config_taken = apply_take;
 
   clock_gate u_applied_gate (
     .clk     (dsp_clk),

@@ -76,6 +76,7 @@ module chest
   // --------------------------------------------------------------------------
 
   chest_cfg_t   cfg;
+  logic         config_taken;
   logic         idle;
   logic         error_event;
   logic         update_event;
@@ -106,6 +107,7 @@ module chest
     .apb_pslverr           (apb_pslverr),
     .irq                   (irq),
     .cfg                   (cfg),
+    .config_taken          (config_taken),
     .idle                  (idle),
     .error_event           (error_event),
     .update_event          (update_event),
@@ -294,6 +296,7 @@ module chest
     .rst             (dsp_rst),
     .scan_en         (scan_en),
     .cfg             (cfg),
+    .config_taken    (config_taken),
     .s1_beat         (s1_beat),
     .s1_tuser        (s1_tuser),
     .s1_symbol_start (s1_symbol_start),

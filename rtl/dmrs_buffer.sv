@@ -10,6 +10,7 @@ module dmrs_buffer
   input  logic             rst,
   input  logic             scan_en,
   input  chest_cfg_t       cfg,
+  input  logic             config_taken,
 
   input  logic             s1_beat,
   input  logic [19:0]      s1_tuser,
@@ -70,7 +71,7 @@ module dmrs_buffer
   clock_gate u_clock_gate (
     .clk     (clk),
     .enable  (s1_beat | (|read_request) | read_pending | write_pending | s4_beat | s4_damage_event
-              | s5_beat | s5_damage_event | rst),
+              | s5_beat | s5_damage_event | config_taken | rst),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -123,7 +124,11 @@ module dmrs_buffer
         s2_stored       <= start_stored;
         s2_empty        <= start_empty;
       end
-      if (s1_symbol_start & s1_symbol_dmrs) begin
+      // A new configuration may change N_RB or the comb offset, so the
+      // buffer's words no longer match the carrier.
+      if (config_taken) begin
+        buffer_valid <= 1'b0;
+      end else if (s1_symbol_start & s1_symbol_dmrs) begin
         buffer_valid <= 1'b0;
       end else if (s1_end_ok & s1_symbol_dmrs) begin
         buffer_valid <= 1'b1;
