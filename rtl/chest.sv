@@ -496,6 +496,7 @@ module chest
     .rst                 (dsp_rst),
     .scan_en             (scan_en),
     .cfg                 (cfg),
+    .config_taken        (config_taken),
     .s4_symbol_start     (s4_symbol_start),
     .s4_slot             (s4_slot),
     .s4_symbol           (s4_symbol),

@@ -39,15 +39,32 @@ module track_loop
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int ITERATIONS = 20;
-
-  // round(atan(2^-i) / (2 pi) * 2^24)
-  localparam logic [23:0] ANGLE [ITERATIONS] = '{
-    24'd2097152, 24'd1238021, 24'd654136, 24'd332050, 24'd166669,
-    24'd83416,   24'd41718,   24'd20860,  24'd10430,  24'd5215,
-    24'd2608,    24'd1304,    24'd652,    24'd326,    24'd163,
-    24'd81,      24'd41,      24'd20,     24'd10,     24'd5
-  };
+  // round(atan(2^-i) / (2 pi) * 2^24), i = 0..19
+  function automatic logic [23:0] angle(input logic [4:0] iteration);
+    case (iteration)
+      5'd0:    angle = 24'd2097152;
+      5'd1:    angle = 24'd1238021;
+      5'd2:    angle = 24'd654136;
+      5'd3:    angle = 24'd332050;
+      5'd4:    angle = 24'd166669;
+      5'd5:    angle = 24'd83416;
+      5'd6:    angle = 24'd41718;
+      5'd7:    angle = 24'd20860;
+      5'd8:    angle = 24'd10430;
+      5'd9:    angle = 24'd5215;
+      5'd10:   angle = 24'd2608;
+      5'd11:   angle = 24'd1304;
+      5'd12:   angle = 24'd652;
+      5'd13:   angle = 24'd326;
+      5'd14:   angle = 24'd163;
+      5'd15:   angle = 24'd81;
+      5'd16:   angle = 24'd41;
+      5'd17:   angle = 24'd20;
+      5'd18:   angle = 24'd10;
+      5'd19:   angle = 24'd5;
+      default: angle = 24'd0;
+    endcase
+  endfunction
 
   localparam logic [23:0] HALF_TURN = 24'h800000;
   localparam logic [6:0]  AGE_DUE   = 7'(UPDATE_DELAY);
@@ -83,11 +100,10 @@ module track_loop
   logic       stage4_valid;
   logic       stage5_valid;
   logic       cordic_run;
-  logic       angle_done;
-  logic       measure_run;
-  logic       measure_done;
-  logic       measure_ready;
+  logic [1:0] measure_run;
+  logic [1:0] measure_done;
   logic       error_ready;
+  logic       step_ready;
   logic [6:0] end_age;
   logic       age_due;
 
@@ -95,8 +111,8 @@ module track_loop
     .clk     (clk),
     .enable  (s4_symbol_start | s4_symbol_end_ok | corr_valid
               | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid
-              | cordic_run | angle_done | measure_run | measure_done | measure_ready
-              | error_ready | update_event | !age_due | rst),
+              | cordic_run | (|measure_run) | (|measure_done) | error_ready | step_ready
+              | update_event | !age_due | rst),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -205,14 +221,12 @@ module track_loop
   end
 
   always_ff @(posedge gclk) begin
-    if (s4_symbol_start) begin
-      stage1_absolute   <= {s4_slot, 3'b000} + {1'b0, s4_slot, 2'b00}
-                         + {2'b00, s4_slot, 1'b0} + {5'd0, s4_symbol};
-      stage1_replace    <= s4_dmrs_replace;
-      stage1_average    <= s4_dmrs_average;
-      stage1_commit_new <= commit_new;
-      stage1_commit_old <= commit_old;
-    end
+    stage1_absolute   <= {s4_slot, 3'b000} + {1'b0, s4_slot, 2'b00}
+                       + {2'b00, s4_slot, 1'b0} + {5'd0, s4_symbol};
+    stage1_replace    <= s4_dmrs_replace;
+    stage1_average    <= s4_dmrs_average;
+    stage1_commit_new <= commit_new;
+    stage1_commit_old <= commit_old;
   end
 
   assign frame_symbols = {cfg.slots_per_frame, 3'b000} + {1'b0, cfg.slots_per_frame, 2'b00}
@@ -260,30 +274,25 @@ module track_loop
   end
 
   always_ff @(posedge gclk) begin
-    if (stage1_valid) begin
-      if (stage1_replace | stage1_average | !last_known) begin
-        stage2_distance <= '0;
-      end else begin
-        stage2_distance <= distance;
-      end
-      stage2_keep    <= !(stage1_replace | stage1_average);
-      stage2_average <= stage1_average;
+    if (stage1_replace | stage1_average | !last_known) begin
+      stage2_distance <= '0;
+    end else begin
+      stage2_distance <= distance;
     end
+    stage2_keep    <= !(stage1_replace | stage1_average);
+    stage2_average <= stage1_average;
   end
 
   // --------------------------------------------------------------------------
   // Stage 3: phase and slope
   // --------------------------------------------------------------------------
 
-  // The distance multiply is split at bit 5 and summed into the state
   logic signed [23:0] freq_signed;
   logic signed [23:0] drift_signed;
   logic [23:0]        freq_half;
   logic [23:0]        drift_half;
-  logic [23:0]        stage3_freq_low;
-  logic [18:0]        stage3_freq_high;
-  logic [23:0]        stage3_drift_low;
-  logic [18:0]        stage3_drift_high;
+  logic [23:0]        stage3_freq_step;
+  logic [23:0]        stage3_drift_step;
   logic               stage3_keep;
   logic [23:0]        phase;
   logic [23:0]        dslope;
@@ -304,18 +313,14 @@ module track_loop
   end
 
   always_ff @(posedge gclk) begin
-    if (stage2_valid) begin
-      if (stage2_average) begin
-        stage3_freq_low  <= freq_half;
-        stage3_drift_low <= drift_half;
-      end else begin
-        stage3_freq_low  <= 24'(freq_signed * $signed({1'b0, stage2_distance[4:0]}));
-        stage3_drift_low <= 24'(drift_signed * $signed({1'b0, stage2_distance[4:0]}));
-      end
-      stage3_freq_high  <= 19'(freq_signed * $signed(stage2_distance[9:5]));
-      stage3_drift_high <= 19'(drift_signed * $signed(stage2_distance[9:5]));
-      stage3_keep       <= stage2_keep;
+    if (stage2_average) begin
+      stage3_freq_step  <= freq_half;
+      stage3_drift_step <= drift_half;
+    end else begin
+      stage3_freq_step  <= 24'(freq_signed * stage2_distance);
+      stage3_drift_step <= 24'(drift_signed * stage2_distance);
     end
+    stage3_keep <= stage2_keep;
   end
 
   always_ff @(posedge gclk) begin
@@ -323,8 +328,8 @@ module track_loop
       phase  <= '0;
       dslope <= '0;
     end else if (stage3_valid) begin
-      phase  <= (stage3_keep ? phase : 24'd0) + stage3_freq_low + {stage3_freq_high, 5'd0};
-      dslope <= (stage3_keep ? dslope : 24'd0) + stage3_drift_low + {stage3_drift_high, 5'd0};
+      phase  <= (stage3_keep ? phase : 24'd0) + stage3_freq_step;
+      dslope <= (stage3_keep ? dslope : 24'd0) + stage3_drift_step;
     end
   end
 
@@ -332,10 +337,9 @@ module track_loop
   // Stages 4 and 5: phase at subcarrier 0
   // --------------------------------------------------------------------------
 
-  // The DC pivot multiply is split at bit 6 of K_DC
   logic signed [23:0] dslope_signed;
-  logic [23:0]        stage4_theta_part;
-  logic [17:0]        stage4_pivot_high;
+  logic [23:0]        stage4_pivot;
+  logic [23:0]        stage4_phase;
   logic [23:0]        stage4_dslope;
 
   assign dslope_signed = dslope;
@@ -351,11 +355,9 @@ module track_loop
   end
 
   always_ff @(posedge gclk) begin
-    if (stage4_valid) begin
-      stage4_theta_part <= phase - 24'(dslope_signed * $signed({1'b0, cfg.k_dc[5:0]}));
-      stage4_pivot_high <= 18'(dslope_signed * $signed({1'b0, cfg.k_dc[10:6]}));
-      stage4_dslope     <= dslope;
-    end
+    stage4_pivot  <= 24'(dslope_signed * $signed({1'b0, cfg.k_dc}));
+    stage4_phase  <= phase;
+    stage4_dslope <= dslope;
   end
 
   always_ff @(posedge gclk) begin
@@ -363,7 +365,7 @@ module track_loop
       sym_theta0 <= '0;
       sym_dslope <= '0;
     end else if (stage5_valid) begin
-      sym_theta0 <= stage4_theta_part - {stage4_pivot_high, 6'd0};
+      sym_theta0 <= stage4_phase - stage4_pivot;
       sym_dslope <= stage4_dslope;
     end
   end
@@ -372,261 +374,290 @@ module track_loop
   // Angle sequence
   // --------------------------------------------------------------------------
 
-  // The time sum runs first. When the symbol paired, the held frequency
-  // sum follows, and the measure multiplier starts after each angle.
-  logic signed [33:0] hold_re;
-  logic signed [33:0] hold_im;
-  logic               hold_pair;
-  logic [3:0]         hold_span;
-  logic               second_angle;
-  logic [23:0]        time_angle;
-  logic               load_time;
-  logic               load_freq;
-  logic               start_time_measure;
-  logic               start_freq_measure;
+  // Both sums go through one CORDIC of two stages, interleaved: the time sum
+  // enters stage A in even ring steps, the frequency sum in odd ones. Each
+  // angle then starts its own measure multiplier.
+  logic [5:0]  ring_step;
+  logic        hold_pair;
+  logic [3:0]  hold_span;
+  logic        time_done;
+  logic        freq_done;
+  logic [23:0] time_angle;
+  logic [23:0] time_difference;
+  logic        load_second;
 
-  logic signed [36:0] cordic_x;
-  logic signed [36:0] cordic_y;
-  logic [23:0]        cordic_z;
+  logic signed [36:0] a_x;
+  logic signed [36:0] a_y;
+  logic [23:0]        a_z;
 
-  assign load_time          = corr_valid;
-  assign load_freq          = angle_done & !second_angle & hold_pair;
-  assign start_time_measure = load_freq;
-  assign start_freq_measure = angle_done & second_angle;
+  assign time_done       = cordic_run & (ring_step == 6'd40);
+  assign freq_done       = cordic_run & (ring_step == 6'd41);
+  assign time_difference = a_z - time_angle;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      angle_done <= 1'b0;
+      cordic_run  <= 1'b0;
+      load_second <= 1'b0;
     end else begin
-      angle_done <= cordic_run & (iteration == 5'(ITERATIONS - 1));
+      if (corr_valid) begin
+        cordic_run <= 1'b1;
+      end else if (freq_done) begin
+        cordic_run <= 1'b0;
+      end
+      load_second <= corr_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
     if (corr_valid) begin
-      hold_re      <= corr_freq_re;
-      hold_im      <= corr_freq_im;
-      hold_pair    <= corr_pair;
-      hold_span    <= corr_span;
-      second_angle <= 1'b0;
-    end else if (load_freq) begin
-      second_angle <= 1'b1;
+      ring_step <= 6'd63;
+      hold_pair <= corr_pair;
+      hold_span <= corr_span;
+    end else begin
+      ring_step <= ring_step + 6'd1;
     end
 
-    if (angle_done & !second_angle) begin
-      time_angle <= cordic_z;
+    if (time_done) begin
+      time_angle <= a_z;
     end
   end
 
   // --------------------------------------------------------------------------
-  // CORDIC, one iteration a cycle
+  // CORDIC stage A: shifted and rounded operands
   // --------------------------------------------------------------------------
 
-  logic [4:0]         iteration;
+  // x -/+ rnd(y, i) and y +/- rnd(x, i) as additions with a carry in, where
+  // rnd(v, i) = (v >>> i) + (v[i-1] & (v >= 0 | v[i-2:0] != 0))
+  logic [4:0]         a_iteration;
   logic [18:0]        round_select;
   logic [17:0]        sticky_mask;
+  logic               a_positive;
+  logic [36:0]        select_x;
+  logic [36:0]        select_y;
+  logic               round_x;
+  logic               round_y;
+
+  assign a_iteration  = ring_step[5:1];
+  assign round_select = 19'((20'd1 << a_iteration) >> 1);
+  assign sticky_mask  = 18'(round_select - 19'(a_iteration != 5'd0));
+  assign a_positive   = !a_y[36];
+  assign select_x     = a_positive ? ~a_x : a_x;
+  assign select_y     = a_positive ? a_y : ~a_y;
+  assign round_x      = (|(a_x[18:0] & round_select)) & (!a_x[36] | (|(a_x[17:0] & sticky_mask)));
+  assign round_y      = (|(a_y[18:0] & round_select)) & (!a_y[36] | (|(a_y[17:0] & sticky_mask)));
+
+  // A sum is loaded as a pass through stage B: 0 + v, or 0 + ~v + 1 with
+  // half a turn for a vector in the left half-plane. The frequency sum
+  // follows the time sum by one cycle.
   logic signed [33:0] load_re;
   logic signed [33:0] load_im;
   logic               load_negate;
-  logic signed [36:0] load_x;
-  logic signed [36:0] load_y;
 
-  // Vectors in the left half-plane are turned by half a turn first
-  assign load_re     = load_time ? corr_time_re : hold_re;
-  assign load_im     = load_time ? corr_time_im : hold_im;
+  assign load_re     = load_second ? corr_freq_re : corr_time_re;
+  assign load_im     = load_second ? corr_freq_im : corr_time_im;
   assign load_negate = load_re[33];
-  assign load_x      = load_negate ? -37'(load_re) : 37'(load_re);
-  assign load_y      = load_negate ? -37'(load_im) : 37'(load_im);
 
-  // Shifted operands, rounded to nearest with ties away from zero
-  logic               y_positive;
-  logic signed [36:0] shift_x;
-  logic signed [36:0] shift_y;
-  logic               round_x;
-  logic               round_y;
-  logic [36:0]        operand_x;
-  logic [36:0]        operand_y;
-  logic               carry_x;
-  logic               carry_y;
-  logic [37:0]        next_x;
-  logic [37:0]        next_y;
-  logic [24:0]        next_z;
-
-  assign y_positive = !cordic_y[36];
-  assign shift_x    = cordic_x >>> iteration;
-  assign shift_y    = cordic_y >>> iteration;
-  assign round_x    = (|(cordic_x[18:0] & round_select))
-                    & (!cordic_x[36] | (|(cordic_x[17:0] & sticky_mask)));
-  assign round_y    = (|(cordic_y[18:0] & round_select))
-                    & (!cordic_y[36] | (|(cordic_y[17:0] & sticky_mask)));
-
-  // x -/+ rnd(y) and y +/- rnd(x) as additions with a carry in
-  assign operand_x = y_positive ? shift_y : ~shift_y;
-  assign carry_x   = y_positive ? round_y : !round_y;
-  assign operand_y = y_positive ? ~shift_x : shift_x;
-  assign carry_y   = y_positive ? !round_x : round_x;
-
-  assign next_x = {cordic_x, 1'b1} + {operand_x, carry_x};
-  assign next_y = {cordic_y, 1'b1} + {operand_y, carry_y};
-  assign next_z = {cordic_z, 1'b1} + {(y_positive ? ANGLE[iteration] : ~ANGLE[iteration]), !y_positive};
+  logic signed [36:0] b_x;
+  logic signed [36:0] b_y;
+  logic [23:0]        b_z;
+  logic [36:0]        b_operand_x;
+  logic [36:0]        b_operand_y;
+  logic               b_carry_x;
+  logic               b_carry_y;
+  logic               b_rotate;
+  logic               b_positive;
+  logic [4:0]         b_iteration;
 
   always_ff @(posedge gclk) begin
-    if (rst) begin
-      cordic_run <= 1'b0;
-    end else if (load_time | load_freq) begin
-      cordic_run <= 1'b1;
-    end else if (iteration == 5'(ITERATIONS - 1)) begin
-      cordic_run <= 1'b0;
+    if (corr_valid | load_second) begin
+      b_x         <= '0;
+      b_y         <= '0;
+      b_z         <= load_negate ? HALF_TURN : 24'd0;
+      b_operand_x <= load_negate ? ~37'(load_re) : 37'(load_re);
+      b_operand_y <= load_negate ? ~37'(load_im) : 37'(load_im);
+      b_carry_x   <= load_negate;
+      b_carry_y   <= load_negate;
+      b_rotate    <= 1'b0;
+    end else begin
+      b_x         <= a_x;
+      b_y         <= a_y;
+      b_z         <= a_z;
+      b_operand_x <= 37'($signed(select_y) >>> a_iteration);
+      b_operand_y <= 37'($signed(select_x) >>> a_iteration);
+      b_carry_x   <= a_positive ? round_y : !round_y;
+      b_carry_y   <= a_positive ? !round_x : round_x;
+      b_rotate    <= 1'b1;
     end
-  end
-
-  always_ff @(posedge gclk) begin
-    if (load_time | load_freq) begin
-      cordic_x     <= load_x;
-      cordic_y     <= load_y;
-      cordic_z     <= load_negate ? HALF_TURN : 24'd0;
-      iteration    <= 5'd0;
-      round_select <= '0;
-      sticky_mask  <= '0;
-    end else if (cordic_run) begin
-      cordic_x     <= next_x[37:1];
-      cordic_y     <= next_y[37:1];
-      cordic_z     <= next_z[24:1];
-      iteration    <= iteration + 5'd1;
-      round_select <= {round_select[17:0], (iteration == 5'd0)};
-      sticky_mask  <= {sticky_mask[16:0], round_select[0] | sticky_mask[0]};
-    end
+    b_positive  <= a_positive;
+    b_iteration <= a_iteration;
   end
 
   // --------------------------------------------------------------------------
-  // Measure multiplier, radix-4 Booth, two bits a cycle
+  // CORDIC stage B: additions
   // --------------------------------------------------------------------------
 
-  // angle * round(65536 / span), nine steps from the low digit up
-  logic signed [23:0] multiplicand;
-  logic [18:0]        booth_bits;
-  logic [3:0]         measure_step;
-  logic               measure_freq;
-  logic signed [26:0] product_high;
-  logic [17:0]        product_low;
-  logic [23:0]        time_difference;
-  logic               digit_negative;
-  logic [26:0]        digit_magnitude;
-  logic signed [26:0] partial_sum;
-
-  assign time_difference = cordic_z - time_angle;
+  logic [37:0] next_x;
+  logic [37:0] next_y;
+  logic [24:0] next_z;
+  logic [23:0] angle_step;
 
   always_comb begin
-    case (booth_bits[2:0])
-      3'b001, 3'b010: digit_magnitude = 27'(multiplicand);
-      3'b011:         digit_magnitude = 27'(multiplicand) <<< 1;
-      3'b100:         digit_magnitude = 27'(multiplicand) <<< 1;
-      3'b101, 3'b110: digit_magnitude = 27'(multiplicand);
-      default:        digit_magnitude = '0;
-    endcase
-  end
-
-  assign digit_negative = booth_bits[2] & !(booth_bits[1] & booth_bits[0]);
-
-  assign partial_sum = 27'({product_high, 1'b1} + {(digit_negative ? ~digit_magnitude : digit_magnitude), digit_negative} >> 1);
-
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      measure_run  <= 1'b0;
-      measure_done <= 1'b0;
+    if (!b_rotate) begin
+      angle_step = '0;
+    end else if (b_positive) begin
+      angle_step = angle(b_iteration);
     end else begin
-      if (start_time_measure | start_freq_measure) begin
-        measure_run <= 1'b1;
-      end else if (measure_step == 4'd8) begin
-        measure_run <= 1'b0;
-      end
-      measure_done <= measure_run & (measure_step == 4'd8);
+      angle_step = ~angle(b_iteration);
     end
   end
 
+  assign next_x = {b_x, 1'b1} + {b_operand_x, b_carry_x};
+  assign next_y = {b_y, 1'b1} + {b_operand_y, b_carry_y};
+  assign next_z = {b_z, 1'b1} + {angle_step, b_rotate & !b_positive};
+
   always_ff @(posedge gclk) begin
-    if (start_time_measure | start_freq_measure) begin
-      multiplicand <= start_freq_measure ? cordic_z : time_difference;
-      booth_bits   <= {1'b0, reciprocal(hold_span), 1'b0};
-      measure_step <= 4'd0;
-      measure_freq <= start_freq_measure;
-      product_high <= '0;
-      product_low  <= '0;
-    end else if (measure_run) begin
-      booth_bits   <= booth_bits >> 2;
-      measure_step <= measure_step + 4'd1;
-      product_high <= partial_sum >>> 2;
-      product_low  <= {partial_sum[1:0], product_low[17:2]};
+    a_x <= next_x[37:1];
+    a_y <= next_y[37:1];
+    a_z <= next_z[24:1];
+  end
+
+  // --------------------------------------------------------------------------
+  // Measure multipliers, radix-4 Booth, two bits a cycle
+  // --------------------------------------------------------------------------
+
+  // angle * round(65536 / span) in nine steps from the low digit up, lane 0
+  // for the timing, lane 1 for the frequency. A product starts at the
+  // rounding constant 2^(n-1) - sign, so that the measure rnd(product, n) is
+  // a plain shift at the end: n = 18 for the timing, 16 for the frequency.
+  // Only the last two low bits are kept.
+  logic [1:0]        measure_start;
+  logic [1:0][23:0]  measure_operand;
+  logic [1:0][26:0]  measure_init;
+  logic [1:0][23:0]  measure_value;
+  logic [16:0]       recip;
+
+  assign measure_start[0]   = time_done & hold_pair;
+  assign measure_start[1]   = freq_done & hold_pair;
+  assign measure_operand[0] = time_difference;
+  assign measure_operand[1] = a_z;
+  assign measure_init[0]    = 27'(19'h20000 - {18'd0, time_difference[23]});
+  assign measure_init[1]    = 27'(17'h08000 - {16'd0, a_z[23]});
+  assign recip              = reciprocal(hold_span);
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_measure
+    logic signed [23:0] multiplicand;
+    logic [18:0]        booth_bits;
+    logic [3:0]         step;
+    logic signed [26:0] product_high;
+    logic [1:0]         product_low;
+    logic               digit_negative;
+    logic [26:0]        digit_magnitude;
+    logic signed [26:0] partial_sum;
+
+    always_comb begin
+      case (booth_bits[2:0])
+        3'b001, 3'b010: digit_magnitude = 27'(multiplicand);
+        3'b011:         digit_magnitude = 27'(multiplicand) <<< 1;
+        3'b100:         digit_magnitude = 27'(multiplicand) <<< 1;
+        3'b101, 3'b110: digit_magnitude = 27'(multiplicand);
+        default:        digit_magnitude = '0;
+      endcase
+    end
+
+    assign digit_negative = booth_bits[2] & !(booth_bits[1] & booth_bits[0]);
+    assign partial_sum    = 27'({product_high, 1'b1}
+                                + {(digit_negative ? ~digit_magnitude : digit_magnitude), digit_negative} >> 1);
+
+    always_ff @(posedge gclk) begin
+      if (rst) begin
+        measure_run[lane]  <= 1'b0;
+        measure_done[lane] <= 1'b0;
+      end else begin
+        if (measure_start[lane]) begin
+          measure_run[lane] <= 1'b1;
+        end else if (step == 4'd8) begin
+          measure_run[lane] <= 1'b0;
+        end
+        measure_done[lane] <= measure_run[lane] & (step == 4'd8);
+      end
+    end
+
+    always_ff @(posedge gclk) begin
+      if (measure_start[lane]) begin
+        multiplicand <= measure_operand[lane];
+        booth_bits   <= {1'b0, recip, 1'b0};
+        step         <= 4'd0;
+        product_high <= measure_init[lane];
+      end else if (measure_run[lane]) begin
+        booth_bits   <= booth_bits >> 2;
+        step         <= step + 4'd1;
+        product_high <= partial_sum >>> 2;
+        product_low  <= partial_sum[1:0];
+      end
     end
   end
+
+  assign measure_value[0] = g_measure[0].product_high[23:0];
+  assign measure_value[1] = {g_measure[1].product_high[21:0], g_measure[1].product_low};
 
   // --------------------------------------------------------------------------
   // Loop filters
   // --------------------------------------------------------------------------
 
-  // Frequency measure = rnd(product, 16), timing measure = rnd(product, 18)
-  logic [23:0] measure_shifted;
-  logic        measure_round;
-  logic [23:0] measure_value;
+  // The timing measure is ready one cycle before the frequency measure, so
+  // both filters share one error and step pipeline.
+  logic        error_freq;
+  logic [23:0] error_measure;
+  logic [23:0] error_state;
   logic [24:0] filter_error;
-  logic [23:0] filter_state;
   logic [2:0]  filter_shift;
   logic [23:0] error_shifted;
   logic [7:0]  error_below;
   logic        error_round;
-  logic [23:0] filter_next;
+  logic        step_freq;
+  logic [23:0] filter_step;
+  logic [23:0] filter_state;
 
-  always_comb begin
-    if (measure_freq) begin
-      measure_shifted = {product_high[21:0], product_low[17:16]};
-      measure_round   = product_low[15] & (!product_high[26] | (|product_low[14:0]));
-    end else begin
-      measure_shifted = product_high[23:0];
-      measure_round   = product_low[17] & (!product_high[26] | (|product_low[16:0]));
-    end
-  end
+  assign error_measure = measure_done[1] ? measure_value[1] : measure_value[0];
+  assign error_state   = measure_done[1] ? freq_filter : drift_filter;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      measure_ready <= 1'b0;
-      error_ready   <= 1'b0;
-      update_event  <= 1'b0;
+      error_ready  <= 1'b0;
+      step_ready   <= 1'b0;
+      update_event <= 1'b0;
     end else begin
-      measure_ready <= measure_done;
-      error_ready   <= measure_ready;
-      update_event  <= error_ready & measure_freq;
+      error_ready  <= |measure_done;
+      step_ready   <= error_ready;
+      update_event <= step_ready & step_freq;
     end
   end
-
-  assign filter_state = measure_freq ? freq_filter : drift_filter;
-  assign filter_shift = measure_freq ? cfg.freq_shift : cfg.time_shift;
 
   always_ff @(posedge gclk) begin
-    if (measure_done) begin
-      measure_value <= measure_shifted + {23'd0, measure_round};
-    end
-    if (measure_ready) begin
-      filter_error <= {measure_value[23], measure_value} - {filter_state[23], filter_state};
-    end
+    filter_error <= {error_measure[23], error_measure} - {error_state[23], error_state};
+    error_freq   <= measure_done[1];
+    filter_step  <= error_shifted + {23'd0, error_round};
+    step_freq    <= error_freq;
   end
 
-  // Step = rnd(error, shift), then wrap to 24 bits
+  // Step = rnd(error, shift)
+  assign filter_shift  = error_freq ? cfg.freq_shift : cfg.time_shift;
   assign error_shifted = 24'($signed(filter_error) >>> filter_shift);
   assign error_below   = {filter_error[6:0], 1'b0} << (3'd7 - filter_shift);
   assign error_round   = (filter_shift != 3'd0)
                        & error_below[7]
                        & (!filter_error[24] | (|error_below[6:0]));
-  assign filter_next   = filter_state + error_shifted + {23'd0, error_round};
+  assign filter_state  = step_freq ? freq_filter : drift_filter;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       freq_filter  <= '0;
       drift_filter <= '0;
-    end else if (error_ready) begin
-      if (measure_freq) begin
-        freq_filter <= filter_next;
+    end else if (step_ready) begin
+      if (step_freq) begin
+        freq_filter <= filter_state + filter_step;
       end else begin
-        drift_filter <= filter_next;
+        drift_filter <= filter_state + filter_step;
       end
     end
   end

@@ -10,6 +10,7 @@ module trs_correlator
   input  logic                rst,
   input  logic                scan_en,
   input  chest_cfg_t          cfg,
+  input  logic                config_taken,
 
   input  logic                s4_symbol_start,
   input  logic [4:0]          s4_slot,
@@ -21,6 +22,7 @@ module trs_correlator
   input  logic                s4_symbol_end_ok,
   input  logic                s4_damage_event,
 
+  // Time sums are valid with corr_valid, frequency sums in the cycle after
   output logic                corr_valid,
   output logic signed [33:0]  corr_time_re,
   output logic signed [33:0]  corr_time_im,
@@ -45,12 +47,12 @@ module trs_correlator
   logic       phase_run;
   logic       product_valid;
   logic       sum_valid;
-  logic [5:0] end_delay;
+  logic [4:0] end_delay;
 
   clock_gate u_clock_gate (
     .clk     (clk),
     .enable  (s4_symbol_start | trs_active | phase_run | product_valid | sum_valid
-              | (|end_delay) | corr_valid | (|trs_ram_ce) | rst),
+              | (|end_delay) | corr_valid | (|trs_ram_ce) | config_taken | rst),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
@@ -102,7 +104,8 @@ module trs_correlator
         trs_active <= 1'b0;
       end
 
-      if (killed) begin
+      // A new configuration may change N_RB or TRS_K0
+      if (killed | config_taken) begin
         stored_valid <= 1'b0;
       end else if (ok_end) begin
         stored_valid <= 1'b1;
@@ -266,11 +269,8 @@ module trs_correlator
   // Products
   // --------------------------------------------------------------------------
 
-  // Each 12 x 12 product is split at bit 6 of y to fit one cycle
-  logic signed [17:0] first_low;
-  logic signed [17:0] first_high;
-  logic signed [17:0] second_low;
-  logic signed [17:0] second_high;
+  logic signed [23:0] first_product;
+  logic signed [23:0] second_product;
   logic [1:0]         product_phase;
   logic               product_first;
 
@@ -283,28 +283,19 @@ module trs_correlator
   end
 
   always_ff @(posedge gclk) begin
-    if (phase_run) begin
-      first_low     <= 18'(x_first * $signed({1'b0, y_re[5:0]}));
-      first_high    <= 18'(x_first * $signed(y_re[11:6]));
-      second_low    <= 18'(x_second * $signed({1'b0, y_im[5:0]}));
-      second_high   <= 18'(x_second * $signed(y_im[11:6]));
-      product_phase <= phase;
-      product_first <= phase[1] ? freq_first : time_first;
-    end
+    first_product  <= x_first * y_re;
+    second_product <= x_second * y_im;
+    product_phase  <= phase;
+    product_first  <= phase[1] ? freq_first : time_first;
   end
 
   // --------------------------------------------------------------------------
   // Product pair sum
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] first_product;
-  logic signed [23:0] second_product;
   logic signed [24:0] sum_value;
   logic [1:0]         sum_phase;
   logic               sum_first;
-
-  assign first_product  = 24'(first_high) * 24'sd64 + 24'(first_low);
-  assign second_product = 24'(second_high) * 24'sd64 + 24'(second_low);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -315,15 +306,13 @@ module trs_correlator
   end
 
   always_ff @(posedge gclk) begin
-    if (product_valid) begin
-      if (product_phase[0]) begin
-        sum_value <= 25'(first_product) - 25'(second_product);
-      end else begin
-        sum_value <= 25'(first_product) + 25'(second_product);
-      end
-      sum_phase <= product_phase;
-      sum_first <= product_first;
+    if (product_phase[0]) begin
+      sum_value <= 25'(first_product) - 25'(second_product);
+    end else begin
+      sum_value <= 25'(first_product) + 25'(second_product);
     end
+    sum_phase <= product_phase;
+    sum_first <= product_first;
   end
 
   // --------------------------------------------------------------------------
@@ -361,15 +350,16 @@ module trs_correlator
   // Result strobe
   // --------------------------------------------------------------------------
 
-  // The last pilot comes 3 - TRS_K0 beats before the symbol end, and its
-  // last sum lands 6 cycles after the pilot.
+  // The last pilot comes 3 - TRS_K0 beats before the symbol end. Its time
+  // sums are complete 5 cycles after the pilot and its frequency sums 7
+  // cycles after, so they are read at end + 3 + TRS_K0 and the cycle after.
   always_ff @(posedge gclk) begin
     if (rst) begin
       end_delay  <= '0;
       corr_valid <= 1'b0;
     end else begin
-      end_delay  <= {end_delay[4:0], ok_end};
-      corr_valid <= end_delay[3'd2 + {1'b0, cfg.trs_k0}];
+      end_delay  <= {end_delay[3:0], ok_end};
+      corr_valid <= end_delay[3'd1 + {1'b0, cfg.trs_k0}];
     end
   end
 
