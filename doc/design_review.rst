@@ -59,7 +59,9 @@ column is filled from the runs.
      - high
      - The slope correction restarts at each replacing DMRS symbol, follows
        only the measured drift (C1), and pivots on the DC subcarrier K_DC.
-     - ``static_delay``
+     - ``static_delay``, with its one-sample step between the slot's two TRS
+       symbols (symbol 6), because a step before the first TRS symbol changes
+       both slopes alike and is not measured
      - not yet run
    * - R5
      - The 84 µm kernel SRAM needs half the height to be at least 84.24 µm
@@ -101,8 +103,9 @@ column is filled from the runs.
        17,800 cycles, and a kernel access during a ``dsp_clk`` reset hangs the
        bus.
      - medium
-     - A kernel access completes only when the ``dsp_clk`` side is disabled,
-       idle and out of reset, and otherwise ends at once with PSLVERR.
+     - A kernel access is sent only when the ``dsp_clk`` side is disabled,
+       idle and out of reset and no apply is pending, and otherwise ends at
+       once with PSLVERR.
      - ``apply_pending``, ``dsp_reset``
      - not yet run
    * - R10
@@ -179,7 +182,8 @@ the bench run that covers each.
      - medium
      - The ``dsp_clk`` side checks the request again on arrival and refuses it
        unless disabled, idle and having seen the request low since its reset.
-       A refused access ends with PSLVERR.
+       The ``apb_clk`` side also refuses a kernel command while an apply is
+       pending (D2). A refused access ends with PSLVERR.
      - ``apply_pending``
      - not yet run
    * - C5
@@ -201,4 +205,53 @@ the bench run that covers each.
        unchanged for four cycles of the other clock (48 ``dsp_clk`` or 2
        ``apb_clk`` cycles) and until the acknowledge is low.
      - ``dsp_reset``
+     - not yet run
+
+============================
+3 Changes settled in the RTL
+============================
+
+The cases below were settled while the RTL was written, and they change the
+specification. They are listed in the same form, with the fix as built and the
+run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - D1
+     - An apply that changes N_RB from 106 to 24, or the DMRS comb offset,
+       leaves the buffer valid with pilots at the old subcarriers. The next
+       data symbol is interpolated from them with no flag set, and a TRS
+       symbol of the new carrier can pair with a stored symbol of the old one.
+     - high
+     - An apply empties the DMRS buffer and drops the stored TRS symbol.
+       Loop state, pending updates and counts are kept.
+     - ``apply_pending``, ``apb_reset``
+     - not yet run
+   * - D2
+     - A kernel write issued straight after the APPLY write of an enabling
+       apply is checked against a status word from before the apply. It ends
+       with OKAY if the crossing delivers it before the apply and with PSLVERR
+       after it, so no run can expect an outcome.
+     - low
+     - The ``apb_clk`` side refuses a kernel command at once while
+       APPLY_PENDING is 1. An access just after an enabling apply then always
+       ends with PSLVERR.
+     - ``apply_pending``
+     - not yet run
+   * - D3
+     - A kernel access that ends as soon as its answer arrives leaves the
+       acknowledge high for a few cycles. A second KERNEL_CMD write issued
+       straight after it finds KERNEL_BUSY set and is refused.
+     - medium
+     - The access ends only when its handshake is back at rest, about 8 wait
+       cycles. KERNEL_BUSY is then 0 after each completed access.
+     - ``kernel_access``
      - not yet run

@@ -274,7 +274,7 @@ Bits       Field            Access  Reset   Description
                                             Specification, section 8.4)
 [2]        DSP_RESET        RO      live    the ``dsp_clk`` reset, through a two-flop synchronizer
 [3]        APPLY_PENDING    RO      0       an apply is pending (section 6)
-[4]        KERNEL_BUSY      RO      live    the kernel channel's request or acknowledge is high
+[4]        KERNEL_BUSY      RO      live    a kernel access occupies the kernel channel (section 7)
 [15:8]     ERROR_COUNT      RO      0       copy, protocol errors counted as in the Specification,
                                             section 7.3, wrapping
 [23:16]    UPDATE_COUNT     RO      0       copy, loop updates produced (Specification, section
@@ -346,7 +346,9 @@ Bits       Field     Access  Reset   Description
 [31]       WRITE     RW      0       1 writes KERNEL_DATA to the word, 0 reads the word
 =========  ========  ======  ======  ==========================================================
 
-KERNEL_CMD keeps the value written to it whatever the outcome of the access.
+KERNEL_CMD takes the value of each write to it, whatever the outcome of the
+access and including a write that ends with PSLVERR at once. A read returns the
+last value written.
 
 4.17 KERNEL_DATA0 to KERNEL_DATA3 (0x070 to 0x07C)
 --------------------------------------------------
@@ -367,9 +369,11 @@ after them.
 5 Register access
 ==================
 
-Every access completes in its first access cycle (``apb_pready`` high), except
-a KERNEL_CMD write that is sent to the ``dsp_clk`` side (section 7). The
-following accesses end with ``apb_pslverr`` and change no register:
+Each transfer is decoded in its setup phase, and its response (``apb_pready``,
+``apb_pslverr`` and ``apb_prdata``) is registered at the end of that phase.
+Every access therefore completes in its first access cycle without a wait
+state, except a KERNEL_CMD write that is sent to the ``dsp_clk`` side (section
+7). The following accesses end with ``apb_pslverr``:
 
 * any access to an unmapped address, which reads 0
 * a write to a read-only register (ID, STATUS, FREQ_STEP or TIME_DRIFT)
@@ -377,13 +381,22 @@ following accesses end with ``apb_pslverr`` and change no register:
 * a CARRIER write with N_RB or SLOTS_PER_FRAME out of range (section 4.5)
 * a KERNEL_CMD write that is refused (section 7)
 
-A read of a staged register returns the staged value, not the applied one.
+None of them changes a register, except that KERNEL_CMD takes the value of
+each write to it (section 4.16). A read of a staged register returns the
+staged value, not the applied one.
 
-``apb_pready`` is low while the ``apb_clk`` logic is in reset. With
-``apb_rst_n`` first high at rising edge A of ``apb_clk``, the synchronized
-reset ends after edge A + 1, and an access phase completes at A + 2 at the
-earliest. An access phase that is in progress when ``apb_rst_n`` falls does not
-complete.
+The timing around an ``apb_clk`` reset is as follows, where A is the first
+rising edge of ``apb_clk`` at which ``apb_rst_n`` is high again.
+
+* ``apb_pready`` is low from the first rising edge of ``apb_clk`` that sees the
+  synchronized reset, which is the first edge after ``apb_rst_n`` falls. It
+  stays low until the first transfer after the reset has been decoded.
+* The synchronized reset ends after edge A + 1. A transfer is decoded at A + 2
+  at the earliest and completes at A + 3.
+* A transfer that meets an ``apb_clk`` reset waits with ``apb_pready`` low and
+  is decoded in the first cycle after the reset, as if it had just started, so
+  a write acts on the reset registers. A KERNEL_CMD write then ends with
+  PSLVERR, because no status word has arrived (section 4.11).
 
 =========
 6 Apply
@@ -392,14 +405,20 @@ complete.
 A write of 1 to APPLY copies the staged registers 0x004 to 0x02C into the held
 data of the apply crossing and sets APPLY_PENDING. The ``dsp_clk`` side takes
 the whole configuration at once, in a cycle in which it is idle (STATUS.IDLE)
-and out of reset. APPLY_PENDING clears and APPLY_DONE is set when the handshake
-has completed.
+and out of reset. APPLY_PENDING clears and APPLY_DONE is set when its
+acknowledge has returned to the ``apb_clk`` side.
 
 Software applies between slots and keeps the stream idle from the APPLY write
 until APPLY_PENDING reads 0. If beats arrive meanwhile, the apply is taken in
 the first gap of 64 cycles after the request has crossed, and which gap that is
 depends on the crossing. Every beat is processed whole under either the old or
-the new configuration. An apply changes no buffer, loop or count state.
+the new configuration.
+
+An apply empties the DMRS buffer and drops the stored TRS symbol, because the
+new configuration may change N_RB or a comb offset. Estimates are therefore
+invalid until a DMRS symbol ends undamaged, and the next TRS symbol does not
+pair. The loop state, a pending loop update and the counts are kept
+(Cornwallite-CHEST Specification, section 8.4).
 
 ==========================
 7 Kernel memory access
@@ -412,14 +431,23 @@ into KERNEL_DATA0 to KERNEL_DATA3.
 
 On a KERNEL_CMD write the ``apb_clk`` side first checks the last status word
 and the live bits. It ends the access at once with PSLVERR unless ENABLED is 0,
-IDLE is 1, DSP_RESET is 0 and KERNEL_BUSY is 0. Otherwise it sends the request
-(write, address and word) and holds ``apb_pready`` low until the answer.
+IDLE is 1, DSP_RESET is 0, APPLY_PENDING is 0 and KERNEL_BUSY is 0. A pending
+apply refuses the access because the apply may enable the estimator before any
+status word shows it. Otherwise the ``apb_clk`` side sends the request (write,
+address and word) and holds ``apb_pready`` low.
 
 The ``dsp_clk`` side checks the request on arrival. It performs the access and
 answers accepted when it is disabled, idle, and has seen the request low since
 its own reset ended. It answers refused otherwise. An accepted access ends with
-OKAY, and a refused one with PSLVERR. If DSP_RESET rises while the access
-waits, the access ends with PSLVERR and the request is withdrawn.
+OKAY, and a refused one with PSLVERR. The access ends only when the answer has
+returned and the handshake is back at rest, which takes about 8 wait cycles.
+KERNEL_BUSY is therefore 0 after each completed access. If DSP_RESET rises
+while the access waits for its answer, the access ends with PSLVERR and the
+request is withdrawn.
+
+An accepted read loads the word into KERNEL_DATA0 to KERNEL_DATA3. A read that
+is refused or withdrawn leaves KERNEL_DATA unchanged, and KERNEL_CMD takes the
+written value in all cases (section 4.16).
 
 The stream never reads the kernel memory while the estimator is disabled, so an
 accepted access never meets a stream read.
@@ -433,6 +461,8 @@ in the cycle of a clearing write leaves the bit set. PROTOCOL_ERROR and
 LOOP_UPDATE are set when a status word arrives whose count differs from the
 previous word's, and the first word after an ``apb_clk`` reset sets neither.
 A count can advance more than once between two words, which sets the bit once.
+A ``dsp_clk`` reset clears both counts, and the first word after it sets the
+bit of each count that was not 0 before the reset.
 APPLY_DONE is set when an apply completes. ``irq`` is the OR of IRQ_STATUS and
 IRQ_ENABLE bit by bit, registered, so it follows them one ``apb_clk`` cycle
 later.
@@ -457,14 +487,18 @@ rising edge at which ``dsp_rst_n`` is low.
 * The applied configuration and the kernel memory are kept, and the
   ``apb_clk`` side keeps running. DSP_RESET reads 1 during the reset
   (section 4.11).
+* ERROR_COUNT and UPDATE_COUNT restart from 0. The copy fields of STATUS keep
+  the last word until a word from after the reset arrives, and that word sets
+  an interrupt bit for each count that was not 0 (section 8).
 
 9.2 apb_clk reset alone
 -----------------------
 
 An ``apb_clk`` reset returns every register to its reset value, clears
-``irq`` and withdraws a pending apply. The stream is not disturbed, including a
+``irq`` and withdraws a pending apply. A transfer in progress waits and is
+decoded after the reset (section 5). The stream is not disturbed, including a
 symbol in flight. The copy fields of STATUS read 0 until the first status word
-after the reset.
+after the reset, and that word sets no interrupt.
 
 9.3 Power-on
 ------------
@@ -491,31 +525,40 @@ The outcome of a kernel access in each state of the stream is given below.
      - Outcome
    * - Access while the estimator is enabled or not idle
      - PSLVERR in the first access cycle. The memory and KERNEL_DATA are
-       unchanged.
-   * - Access while disabled, idle and out of reset
-     - OKAY after the round trip. A write changes the word, and a read loads
-       KERNEL_DATA.
+       unchanged, and KERNEL_CMD takes the written value.
+   * - Access while disabled, idle and out of reset, with no apply pending
+     - OKAY after the round trip of about 8 wait cycles. A write changes the
+       word, and a read loads KERNEL_DATA.
    * - Access while DSP_RESET is 1
      - PSLVERR in the first access cycle.
+   * - Access while APPLY_PENDING is 1
+     - PSLVERR in the first access cycle, whatever the apply sets.
+   * - Access just after an apply that sets ENABLE
+     - PSLVERR. If the status word still shows the estimator disabled, the
+       request is sent, and the ``dsp_clk`` side, which has taken the apply,
+       refuses it.
+   * - Access just after an apply that clears ENABLE
+     - PSLVERR in the first access cycle while STATUS.ENABLED reads 1. OKAY
+       after the round trip once a status word shows the estimator disabled
+       and idle.
    * - Access in the first 64 ``dsp_clk`` cycles after a ``dsp_clk`` reset
      - PSLVERR, at once or after the round trip, because the ``dsp_clk`` side
        is not yet idle.
    * - ``dsp_clk`` reset while an access waits
-     - PSLVERR and the request is withdrawn. A write may or may not have
-       reached the memory, and KERNEL_DATA is unchanged.
+     - PSLVERR and the request is withdrawn, unless the answer has already
+       returned, in which case the access ends with that answer. A withdrawn
+       write may or may not have reached the memory, and a withdrawn read
+       leaves KERNEL_DATA unchanged.
    * - ``apb_clk`` reset while an access waits
-     - The access does not complete and the registers return to their reset
-       values. A write may or may not have reached the memory.
-   * - Access just after an apply that sets ENABLE
-     - The status word may still show the estimator disabled, so the request
-       can be sent. The ``dsp_clk`` side then refuses it, and the access ends
-       with PSLVERR.
-   * - Access while an apply that sets ENABLE is pending
-     - The order is free. The access ends with OKAY if the ``dsp_clk`` side
-       serves it before taking the apply, and with PSLVERR otherwise. The
-       memory is never written while the stream reads it.
+     - The transfer waits through the reset and is decoded again after it
+       (section 5). It then ends with PSLVERR, because no status word has
+       arrived. The registers return to their reset values, except KERNEL_CMD,
+       which takes the written value again. A write may or may not have reached
+       the memory.
    * - KERNEL_CMD write while KERNEL_BUSY is 1
-     - PSLVERR in the first access cycle.
+     - PSLVERR in the first access cycle. KERNEL_BUSY is 0 after each
+       completed access and can read 1 only for a few cycles after an
+       ``apb_clk`` reset that met an access.
 
 10.2 Configuration and apply
 ----------------------------
@@ -535,15 +578,22 @@ The outcome of configuration traffic against a pending apply is given below.
      - PSLVERR. The pending apply is not repeated.
    * - Read of any register while APPLY_PENDING is 1
      - Completes normally.
-   * - Write to IRQ_STATUS, IRQ_ENABLE, KERNEL_CMD or KERNEL_DATA while
-       APPLY_PENDING is 1
+   * - Write to IRQ_STATUS, IRQ_ENABLE or KERNEL_DATA while APPLY_PENDING
+       is 1
      - Completes normally.
+   * - KERNEL_CMD write while APPLY_PENDING is 1
+     - PSLVERR in the first access cycle (section 10.1). KERNEL_CMD takes the
+       written value.
    * - Apply while the stream is running
      - Taken in the first gap of 64 cycles after the request has crossed
        (section 6).
    * - Apply while a loop update waits for its commit
      - The apply is taken when the stream is idle, and the update commits at
        the first qualifying symbol start after it.
+   * - Apply after a DMRS or TRS symbol
+     - The DMRS buffer is emptied and the stored TRS symbol dropped. Estimates
+       carry INVALID until a DMRS symbol ends undamaged, and the next TRS
+       symbol does not pair, even in the same slot.
 
 10.3 Resets in mid-handshake
 ----------------------------
@@ -569,8 +619,14 @@ The outcome of each reset during each crossing transfer is given below.
        cycles and until the acknowledge is low. The ``apb_clk`` side keeps the
        last complete word and never takes a mixed or repeated one.
    * - ``apb_clk`` reset during a status transfer
-     - The copy fields read 0 until the next word. The ``apb_clk`` side serves
-       a request that is high when it leaves reset.
+     - The copy fields read 0 until the next word, which sets no interrupt.
+       The ``apb_clk`` side serves a request that is high when it leaves
+       reset.
+   * - ``apb_clk`` reset during an APB transfer
+     - The transfer waits with ``apb_pready`` low and is decoded in the first
+       cycle after the reset, as if it had just started (section 5). A write
+       of 1 to APPLY then starts a new apply, and a KERNEL_CMD write ends with
+       PSLVERR.
    * - ``dsp_clk`` reset during a kernel access
      - As in section 10.1.
    * - ``apb_clk`` reset during a kernel access
@@ -633,3 +689,10 @@ The outcome of TRS symbols and loop updates is given below.
        estimator. New loop gains act from the next filter step.
    * - Update pending at a ``dsp_clk`` reset
      - Discarded.
+   * - Timing step between the two TRS symbols of a slot
+     - Measured as a drift. The correction follows the step as a ramp of g per
+       symbol from the commit on, until the estimate converges
+       (Cornwallite-CHEST Specification, section 5.3).
+   * - Timing step between a DMRS symbol and the first TRS symbol of a slot
+     - Not measured, because both TRS slopes agree. The next DMRS symbol
+       corrects it.

@@ -175,10 +175,11 @@ Other symbol, buffer valid at its start      stored pilot                 read
 Other symbol, buffer empty at its start      0, every estimate INVALID    not used
 ===========================================  ===========================  =====================
 
-The valid flag is cleared at the start of every DMRS symbol and by a
-``dsp_clk`` reset, and it is set at the end of an undamaged DMRS symbol. A
-damaged DMRS symbol therefore leaves the buffer empty, and the estimates of the
-following symbols are invalid until a DMRS symbol ends undamaged.
+The valid flag is cleared at the start of every DMRS symbol, by an apply
+(section 8.4) and by a ``dsp_clk`` reset, and it is set at the end of an
+undamaged DMRS symbol. A damaged DMRS symbol therefore leaves the buffer empty,
+and the estimates of the following symbols are invalid until a DMRS symbol ends
+undamaged.
 
 2.6 Window, kernel and interpolation
 ------------------------------------
@@ -217,11 +218,15 @@ Stage        Unit                    Content                                    
 ===========  ======================  ============================================  =======  ========
 S1           ``re_input``            port registers                                1        1
 S2           ``re_input``,           symbol type, protocol checks, symbol          1        1
-             ``gold_gen``            start, c_init
-S3           ``gold_gen``            sequence windows seeded                       1        1
-S4           ``pilot_ls``            LS estimate, TRS pilots to the correlator     1        1
+             ``dmrs_buffer``,        start, buffer mode, c_init product in
+             ``gold_gen``            carry-save form
+S3           ``gold_gen``,           c_init, seeding jump, four rounded LS         1        1
+             ``pilot_ls``            candidates, DMRS buffer read
+S4           ``pilot_ls``            LS estimate, TRS pilots to the correlator,    1        1
+                                     symbol start to the tracking loop
 S5           ``dmrs_buffer``         time average or buffer read                   1        1
-S6 to S20    ``pilot_window``        lookahead                                     15       19
+S6 to S20    ``pilot_window``        lookahead, window position, kernel address    15       19
+                                     at S20
 S21          ``pilot_window``        window register, kernel read data             1        1
 S22          ``wiener_interp``       copy at each multiplier group                 1        1
 S23, S24     ``wiener_interp``       multiply and sum                              2        2
@@ -234,7 +239,7 @@ L                                                                               
 The stages before the lookahead and after it add to 13 cycles, and the
 lookahead takes 2 × ``NUM_TAPS`` - 1, so L = 2 × ``NUM_TAPS`` + 12. At 8 taps
 L is 28, 4 cycles inside the specification's limit of 32, and at 10 taps it
-reaches 32 exactly. The sequence seeding stage S3 is explained in section 6.3.
+reaches 32 exactly. The sequence seeding is explained in section 6.3.
 
 The estimate for subcarrier k cannot be formed before the window's last pilot,
 at subcarrier p_max, has passed S5. Inside the band p_max lies about
@@ -244,10 +249,27 @@ k = 0 with δ = 1, where it is 2 × ``NUM_TAPS`` - 1. At the upper edge p_max
 never passes N_SC - 1. Because a symbol arrives without gaps, a lookahead of
 2 × ``NUM_TAPS`` - 1 beats completes the window of every subcarrier.
 
-The phase accumulator and the sine lookup run alongside S23 to S25 and add no
-latency. The tracking loop provides each symbol's start phase and slope within
-12 cycles of the symbol's S2, and the rotator takes them when the symbol's
-first beat reaches S23, which is at least 17 cycles after S2 at 6 taps.
+The rotator's phase path runs alongside the interpolator and adds no latency.
+Its stages at 8 taps are listed below.
+
+===========  ==================================================================
+Stage        Content
+===========  ==================================================================
+S17          θ0 and Δs taken from the tracking loop on the symbol's first beat
+S18          phase accumulator
+S19 to S23   table index carried with the beat
+S24          quarter-wave sine and cosine tables
+S25          quadrant signs, cosine and sine registers
+===========  ==================================================================
+
+The rotator takes a symbol's θ0 and Δs when the symbol's first beat is at the
+stage min(12, 2 × ``NUM_TAPS`` - 1) after S5, which is S17 at 8 and 10 taps and
+S16 at 6 taps. The tracking loop sees the symbol start at S4 and must
+present θ0 and Δs within 12 cycles of that start (6 cycles as built) and hold
+them until one cycle after the next symbol start at S4. A symbol whose
+successor starts less than min(12, 2 × ``NUM_TAPS`` - 1) cycles after it is
+interrupted within the window reach of its first beat (section 7.2). All of its
+estimates are then invalid, and its phase is not needed.
 
 3.2 Throughput
 --------------
@@ -262,29 +284,51 @@ add to it.
 -------------------
 
 The multiply-and-sum (S23, S24) and the rotator's complex multiply (S26, S27)
-are each one carry-save tree. Partial products are reduced three to two by full
-adders at each level, a final carry-propagate adder closes the tree, and a
-register is placed at a chosen level, as described in the reference documents
-"Partitioned multiplier, product terms" and "Partitioned multiplier, add-reduce
-stages". The register level is a parameter of ``csa_sum``.
+are built by ``csa_sum``, one carry-save tree for each output component. The
+partial products are radix-4 Booth rows. Each multiplier is recoded into digits
+from -2 to 2, and each row holds one digit times the multiplicand, inverted for
+a negative digit, with its sign bit inverted. One sparse row for each term
+carries the +1 of the negated rows, and one constant row folds in the sign
+extension of all rows. Full adders reduce three rows to two at each level, as
+described in the reference document "Partitioned multiplier, add-reduce
+stages", rows left over pass to the next level, and a Kogge-Stone adder closes
+the tree. The pipeline register is placed after REG_LEVEL levels, a parameter
+of ``csa_sum``. Rows of equal weight from all terms sit next to each other, so
+that each group of three is aligned. The trees as built are listed below.
+
+=====================  =====  ================================  ====  ======  =========
+Tree                   Terms  Multiplicand × multiplier         Rows  Levels  REG_LEVEL
+=====================  =====  ================================  ====  ======  =========
+Interpolator, I or Q   8      16-bit pilot × 12-bit tap         57    9       5
+Rotator, I or Q        2      16-bit estimate × 16-bit cosine   19    6       3
+                              or sine
+=====================  =====  ================================  ====  ======  =========
+
+At 8 taps the interpolator tree holds 48 Booth rows, 8 negation rows and the
+constant row. Its first stage takes the Booth selection and five levels, which
+balances the remaining four levels and the final adder in the second stage. The
+rotator's first stage is kept the lighter one, because its operands travel from
+the interpolator.
 
 Every stage of these trees must use at least 60% of the 889 ps period, which is
-533 ps at SS after routing. The register level is chosen so that both stages of
-each tree pass that floor. A stage that falls short is merged with its
-neighbour, never padded.
+533 ps at SS after routing. REG_LEVEL is chosen so that both stages of each
+tree pass that floor. A stage that falls short is merged with its neighbour,
+never padded.
 
 3.4 Fanout and copies
 ---------------------
 
 Every cycle the window (``NUM_TAPS`` pilots of 32 bits) and the kernel word
-reach all 2 × ``NUM_TAPS`` multipliers. Each tap multiplies an I and a Q pilot,
-so with a plain partial-product array a tap bit drives 32 gates and a pilot bit
-12, against the limit of 24 sinks per estimate-path register. Both are
-registered once at their source (S21) and again at each multiplier group (S22).
-With the I and Q multipliers in separate groups each copy of a tap bit drives
-16 gates, and the copies also shorten the wires across the lower half. The
-copies are kept apart through synthesis. Stream valid and symbol start travel
-as one register per stage, never as one net.
+reach all 2 × ``NUM_TAPS`` multipliers, against the limit of 24 sinks per
+estimate-path register. Both are registered once at their source (S21) and
+again at each multiplier group (S22), one copy for the I tree and one for the
+Q tree, so that each copy feeds one multiplier for each tap. In the Booth rows a
+pilot bit then drives two select gates in each of the six rows of its product,
+12 in all and 18 for the sign bit. A tap bit drives the recoding of at most two
+digits, which for the sign bit of a digit includes the 17 inverting gates of
+its row, at most 21 in all. The copies also shorten the wires across the lower
+half, and they are kept apart through synthesis. Stream valid and symbol start
+travel as one register per stage, never as one net.
 
 3.5 Port timing
 ---------------
@@ -344,12 +388,14 @@ stored pilot reaches S5 with its beat.
 4.3 TRS store
 -------------
 
-Each bank of the TRS store holds one symbol's LS estimates, two to a word. A
-symbol of 318 pilots fills 159 of the 256 words, against 512 places a bank. The
-current TRS symbol is written into the bank that does not hold the stored
-symbol, while the stored symbol is read for the frequency correlation. A TRS
-pilot arrives every fourth beat, so each bank sees at most one access every
-eight cycles.
+Each bank of the TRS store holds one symbol's correlation samples q (section
+5.1), two to a word. A symbol of 318 pilots fills 159 of the 256 words, against
+512 places a bank. The current TRS symbol is written into the bank that does not
+hold the stored symbol, while the stored symbol is read for the frequency
+correlation. Each pilot writes its word, the odd pilot of a pair writing both
+halves, and a paired symbol reads the stored word of each pilot. A TRS pilot
+arrives every fourth beat, so each bank sees at most one access every four
+cycles.
 
 4.4 Kernel memory
 -----------------
@@ -360,11 +406,11 @@ taps and 21 at 10. The stream reads one word for every accepted beat while the
 estimator is enabled, with the address presented at S20 and the data used at
 S21, and it never reads the memory while disabled.
 
-Software loads the kernels through the register file. An access completes only
-when the ``dsp_clk`` side reports that it is disabled, idle and out of reset,
-and otherwise it ends at once with an error, so the bus never waits on the
-stream. The access rules are specified in the Cornwallite-CHEST Interface,
-section 7.
+Software loads the kernels through the register file. An access is sent only
+when the ``dsp_clk`` side reports that it is disabled, idle and out of reset and
+no apply is pending. Otherwise it ends at once with an error, and the bus never
+waits on the stream. The access rules are specified in the
+Cornwallite-CHEST Interface, section 7.
 
 =========================
 5 Tracking and rotation
@@ -406,9 +452,11 @@ symbol of a slot only measures its slope.
 5.2 Angle computation
 ---------------------
 
-One iterative CORDIC in vectoring mode takes the angle of CT and then of CF,
-20 iterations and one load cycle each, so 21 cycles an angle. The angle is
-computed as follows, with 37-bit internal registers because x grows by 1.647.
+One CORDIC in vectoring mode, built as two register stages, takes the angles
+of CT and CF. The two sums are interleaved, each taking one of its 20 iterations
+every two cycles, so the angle of CT is ready 42 cycles after the sums and the
+angle of CF one cycle later. The angle is computed as follows, with 37-bit
+internal registers because x grows by 1.647.
 
 ::
 
@@ -439,13 +487,26 @@ a_f = angle(CF) and updates both filters as follows.
 Such a symbol produces an update, which advances UPDATE_COUNT. At every
 undamaged end the symbol, with its slot, symbol index, a_t and bank, becomes
 the stored TRS symbol. A damaged TRS symbol marks the stored symbol invalid and
-produces no update.
+produces no update. An apply (section 8.4) and a ``dsp_clk`` reset also drop the
+stored symbol, so the next TRS symbol does not pair.
+
+fm and gm are formed by two multipliers that take R two bits a cycle in
+radix-4 Booth digits, with the rounding constant loaded as the start value.
 
 fm is the phase change per symbol. a_t spans four subcarriers, so gm takes two
 more bits of shift than fm and is the slope change per subcarrier per symbol. A
 static delay gives the same slope in both TRS symbols of a slot, so gm is 0 and
 no timing correction follows. The DMRS pilots already carry a static slope, and
 only a slope change after the epoch needs correcting.
+
+Between DMRS symbols a timing step is corrected through g only. A step between
+the two TRS symbols of a slot changes the slope between them, so the loop reads
+it as a drift of the step divided by the span. After the commit Δs follows the
+step as a ramp of g per symbol, not at once, and the estimate converges once a
+later TRS pair brings g back to zero and a DMRS epoch restarts Δs. A step
+between a DMRS symbol and the first TRS symbol of a slot changes both TRS
+slopes alike. The loop does not see it, and the next DMRS symbol corrects it.
+Both are known properties of the drift-based correction.
 
 5.4 Commit and update deadline
 ------------------------------
@@ -458,19 +519,21 @@ gap lengths beyond the 64 cycles, so the model matches it exactly. A pending
 commit survives idle time and applies and is discarded only by a ``dsp_clk``
 reset.
 
-The 64 cycles hold the computation from the last beat to the final filter
-values, as budgeted below.
+The commit reads the filter values one cycle after the symbol start has reached
+S4, which is at least 68 cycles after the producing symbol's last beat. The
+computation from the last beat to the final filter values takes at most 65
+cycles, as budgeted below.
 
-====================================  ===========  ==================
-Step                                  Cycles       Cycles after the
-                                                   last beat
-====================================  ===========  ==================
-Last beat reaches the LS stage (S4)   3            3
-Correlation sums complete             at most 8    11
-CORDIC on CT                          21           32
-CORDIC on CF                          21           53
-Loop filters and result registers     at most 11   64
-====================================  ===========  ==================
+======================================  =============  ==================
+Step                                    Cycles         Cycles after the
+                                                       last beat
+======================================  =============  ==================
+Last beat reaches the LS stage (S4)     3              3
+Correlation sums handed to the loop     3 + TRS_K0     at most 9
+CORDIC angles of CT and CF              43             at most 52
+Measures fm and gm                      10             at most 62
+Loop filters                            3              at most 65
+======================================  =============  ==================
 
 The smallest symbol has 72 beats, so an undamaged symbol l + 1 puts the first
 beat of symbol l + 2 at least 73 cycles after the last beat of symbol l. The
@@ -595,12 +658,33 @@ n      Sequence     X1           X2_JUMP
 6.3 Seeding cycle
 -----------------
 
-c_init is formed at S2 from the symbol's first beat. At S3 x2w is formed as 31
-parities of R_i and c_init, and x1w is loaded from X1.
-R_1 to R_30 follow from the applied X2_JUMP and stay constant while the
-configuration stands. The windows are therefore ready for a pilot at
-subcarrier 0 when it reaches S4, at the cost of the one stage S3 in the latency
-budget.
+The seeding is spread over S2 and S3, and the seeding jump lies between S3 and
+S4, as listed below. c_init is formed for each beat, and the windows are
+seeded from the symbol's first beat.
+
+==========  ======================================================================
+Stage       Step
+==========  ======================================================================
+S2          The nine partial products of (14 n_s + l + 1)(2 N_ID + 1), taken from
+            the beat's TUSER and the N_ID of its symbol type, are reduced by two
+            carry-save levels to two carry-save pairs.
+S3          Two more carry-save levels and a carry-select addition complete the
+            product. The identity terms lie below it (bits [16:0] for DMRS,
+            [9:0] for TRS), so c_init modulo 2^31 is a concatenation. The
+            symbol type's X2_JUMP is registered beside it.
+S3 to S4    x2w is formed as the 31 parities of R_i and c_init, with R_1 to R_30
+            derived from the registered X2_JUMP by the shift and xor of section
+            6.2, and x1w is taken from X1. The windows are loaded as the first
+            beat leaves S3, already advanced by two elements when that beat is a
+            pilot of the symbol's type.
+==========  ======================================================================
+
+The windows hold the sequence for the beat at S3. The first beat of a symbol
+takes its bits c0 and c1 from the seed directly, and a pilot at subcarrier 0 is
+served without a wait. The LS estimate is formed at S3 as the four rounded and
+saturated candidates ±(yI + yQ)/2 and ±(yI - yQ)/2, and the sequence bits only
+select among them on the way into S4. The seeding costs the one stage S3 in the
+latency budget.
 
 =========================================
 7 Protocol errors and flags
@@ -716,8 +800,9 @@ Crossing           Direction         Kind                        Content
 Apply              apb to dsp        four-phase handshake        staged configuration
 Status             dsp to apb        four-phase handshake        ENABLED, IDLE, ERROR_COUNT, UPDATE_COUNT,
                                                                  f, g
-Kernel access      both ways         four-phase handshake        write, address and word, then accepted or
-                                                                 refused and the read word
+Kernel access      both ways         four-phase handshake        write, address and word, and with the
+                                                                 acknowledge, accepted or refused and the
+                                                                 read word
 DSP_RESET          dsp to apb        ``sync_2ff``                synchronized ``dsp_clk`` reset
 Resets             pins              ``reset_sync``              ``dsp_rst_n`` into ``dsp_clk``,
                                                                  ``apb_rst_n`` into both clocks
@@ -743,9 +828,28 @@ The ``dsp_clk`` side takes the held configuration only when it is idle, which
 is when no beat has been accepted in the last 64 cycles. The idle counter is
 cleared by a ``dsp_clk`` reset, so the block is not idle until 64 cycles after
 the reset ends. 64 cycles exceed L, so no beat is in flight when the
-configuration changes, and they cover the update deadline (section 5.4), so
-every loop update has been computed. An update that is computed but not yet
-committed is kept through the apply. Software applies between slots.
+configuration changes. By then a loop update in progress has read the
+configuration fields it uses, and its filters are final no later than the cycle
+in which the new configuration takes effect (section 5.4). Software applies
+between slots.
+
+The effect of an apply on the ``dsp_clk`` state is given below. A new
+configuration may change N_RB or a comb offset, so the stored pilots no longer
+match the carrier and are dropped.
+
+=====================================  ==========================================================
+State                                  At an apply
+=====================================  ==========================================================
+Applied configuration                  replaced by the held configuration, all fields at once
+DMRS buffer                            emptied, so estimates are invalid until a DMRS symbol ends
+                                       undamaged
+Stored TRS symbol                      dropped, so the next TRS symbol does not pair
+f, g, both filters, φ, Δs, A_last      kept
+Pending commit                         kept, and taken at the first qualifying symbol start
+                                       after the apply
+ERROR_COUNT, UPDATE_COUNT              kept
+Kernel memory                          kept
+=====================================  ==========================================================
 
 ==============================
 9 Clocking, gating and scan
