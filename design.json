@@ -46,7 +46,9 @@
       "+test=small_symbol",
       "+test=dsp_reset",
       "+test=apb_reset",
-      "+test=apply_pending"
+      "+test=apply_pending",
+      "+test=loop_updates",
+      "+test=kernel_access"
     ]
   },
   "spec": "doc/specification.rst",

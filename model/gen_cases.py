@@ -30,9 +30,14 @@ FULL_MASK      = 0xFFFFFFFF
 STATUS_ENABLED = 0x01
 STATUS_IDLE    = 0x02
 STATUS_RESET   = 0x04
+STATUS_KERNEL  = 0x10
 STATUS_LOCAL   = 0x1F
+IRQ_PROTOCOL   = 0x1
+IRQ_LOOP       = 0x2
+IRQ_APPLY      = 0x4
 IRQ_ALL        = 0x7
 KERNEL_WRITE   = 1 << 31
+KERNEL_WORDS   = 4
 
 SYMBOL_SECONDS   = 1e-3 / 14
 SAMPLE_SECONDS   = 1.0 / (2048 * 15e3)
@@ -46,6 +51,25 @@ EVENT_MARGIN     = 100
 # for the status crossing, and after it, for the APB reads
 SETTLE_BEFORE = 250
 SETTLE_AFTER  = 500
+
+# irq follows IRQ_STATUS and IRQ_ENABLE one apb_clk cycle later, and the bench
+# samples it at the last rising edge
+IRQ_SETTLE = 3
+
+# Kernel words at positions above 2 * NUM_TAPS, which no window reads
+KERNEL_FIRST  = 0x25
+KERNEL_SECOND = 0x5A
+KERNEL_THIRD  = 0xBF
+KERNEL_FOURTH = 0xE2
+
+# Each dsp_clk reset starts while a kernel request crosses, found with the
+# bench; the long one outlasts the bench's PREADY limit of 1000 apb_clk cycles
+KERNEL_LIST_LINES  = 3000
+KERNEL_RECOVERY    = 30
+ABORT_RESET_DELAY  = 28
+ABORT_RESET_LINES  = 12000
+REFUSE_RESET_DELAY = 8
+REFUSE_RESET_LINES = 2
 
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -133,6 +157,36 @@ def read_counts():
                 mask=0x00FFFF00)
 
 
+# Set bits raise irq through the enables, then a W1C write clears them
+def clear_interrupts(bits):
+    return [
+        read(model.REG_IRQ_STATUS, bits, mask=IRQ_ALL),
+        irq(1),
+        write(model.REG_IRQ_STATUS, bits),
+        wait(IRQ_SETTLE),
+        irq(0),
+        read(model.REG_IRQ_STATUS, 0, mask=IRQ_ALL),
+    ]
+
+
+def load_kernel_data(word):
+    return [write(model.REG_KERNEL_DATA + 4 * i, (word >> (32 * i)) & FULL_MASK)
+            for i in range(KERNEL_WORDS)]
+
+
+def check_kernel_data(word):
+    return [read(model.REG_KERNEL_DATA + 4 * i, (word >> (32 * i)) & FULL_MASK)
+            for i in range(KERNEL_WORDS)]
+
+
+def kernel_write(address):
+    return write(model.REG_KERNEL_CMD, KERNEL_WRITE | address)
+
+
+def kernel_read(address):
+    return write(model.REG_KERNEL_CMD, address)
+
+
 def list_cycles(ops):
     apb_cycles = 0
     for op in ops:
@@ -161,23 +215,25 @@ def setup_ops(config, memory, num_taps, readback=False, before_apply=(), after_a
 
     # Kernel words of the delay class
     for address in loaded_addresses(config, num_taps):
-        for i in range(4):
-            ops.append(write(model.REG_KERNEL_DATA + 4 * i, (memory[address] >> (32 * i)) & FULL_MASK))
-        ops.append(write(model.REG_KERNEL_CMD, KERNEL_WRITE | address))
+        ops.extend(load_kernel_data(memory[address]))
+        ops.append(kernel_write(address))
     if readback:
         address = config.delay_class << 6 | num_taps
-        ops.append(write(model.REG_KERNEL_CMD, address))
-        for i in range(4):
-            ops.append(read(model.REG_KERNEL_DATA + 4 * i, (memory[address] >> (32 * i)) & FULL_MASK))
+        ops.append(kernel_read(address))
+        ops.extend(check_kernel_data(memory[address]))
 
-    # Enable and apply
-    ops.append(write(model.REG_CTRL, 1))
+    # Enable and apply, APPLY_DONE raising irq
+    ops.append(write(model.REG_CTRL, config.enable))
+    ops.append(write(model.REG_IRQ_ENABLE, IRQ_APPLY))
+    ops.append(irq(0))
     ops.extend(before_apply)
     ops.append(write(model.REG_APPLY, 1))
     ops.extend(after_apply)
     ops.append(poll(model.REG_APPLY, 1, 0))
-    ops.append(poll(model.REG_STATUS, STATUS_LOCAL, STATUS_ENABLED | STATUS_IDLE))
-    ops.append(write(model.REG_IRQ_STATUS, IRQ_ALL))
+    enabled = STATUS_ENABLED if config.enable else 0
+    ops.append(poll(model.REG_STATUS, STATUS_LOCAL, enabled | STATUS_IDLE))
+    ops.append(read(model.REG_CTRL, config.enable))
+    ops.extend(clear_interrupts(IRQ_APPLY))
     ops.append(end())
     return ops
 
@@ -517,7 +573,10 @@ def case_dsp_reset(num_taps):
     case.symbols(1, (2, 4, 8, 9))
     lines = case.symbol_lines(1, 10)
     case.emit(lines[:SETTLE_BEFORE + 10])
-    case.event(read_loop_state())
+    case.event(read_loop_state() + [
+        read(model.REG_IRQ_STATUS, IRQ_PROTOCOL | IRQ_LOOP, mask=IRQ_ALL),
+        irq(0),
+    ])
     case.emit(lines[SETTLE_BEFORE + 10:])
     case.symbols(1, (11, 12, 13))
     case.idle(500)
@@ -538,6 +597,13 @@ def case_dsp_reset(num_taps):
     # Empty buffer, then a new epoch with cleared loop state
     case.symbols(2, (1, 2, 3))
     case.idle(64)
+
+    # Short resets swept across the status crossing's phases. Each one falls
+    # while IDLE is 1 and leaves it 0, so a status word reloaded too soon
+    # after the reset differs from the one being taken.
+    for _ in range(60):
+        case.reset(5)
+        case.idle(97)
     return case
 
 
@@ -562,10 +628,17 @@ def case_apb_reset(num_taps):
         read(model.REG_APPLY, 1, mask=1),
         write_error(model.REG_SYMBOLS, 0),
         write_error(model.REG_APPLY, 1),
+        write_error(model.REG_CTRL, 0),
+        read(model.REG_CTRL, 1),
+        read(model.REG_SYMBOLS, register_value(config_b, model.REG_SYMBOLS)),
         poll(model.REG_APPLY, 1, 0),
-        read(model.REG_IRQ_STATUS, 0x4, mask=0x4),
-        write(model.REG_IRQ_STATUS, 0x4),
-        read(model.REG_IRQ_STATUS, 0x0, mask=0x4),
+        read(model.REG_IRQ_STATUS, IRQ_APPLY, mask=IRQ_APPLY),
+        irq(1),
+        write(model.REG_IRQ_STATUS, IRQ_APPLY),
+        wait(IRQ_SETTLE),
+        irq(0),
+        read(model.REG_IRQ_STATUS, 0, mask=IRQ_APPLY),
+        read(model.REG_CTRL, 1),
     ], apply=config_b)
     case.emit(lines[50:])
     case.symbols(0, range(3, 10))
@@ -616,11 +689,118 @@ def case_apply_pending(num_taps):
         write(model.REG_TRACKING, register_value(config_next, model.REG_TRACKING)),
         write(model.REG_APPLY, 1),
         poll(model.REG_APPLY, 1, 0),
+        read(model.REG_IRQ_STATUS, IRQ_APPLY, mask=IRQ_APPLY),
+        irq(1),
+        write(model.REG_IRQ_STATUS, IRQ_APPLY),
+        wait(IRQ_SETTLE),
+        irq(0),
     ], apply=config_next)
     case.idle(1500)
     case.stream_config = config_next
     case.symbols(0, (10, 11, 12))
     case.idle(64)
+    return case
+
+
+def case_loop_updates(num_taps):
+    config = model.Config(enable=1, n_rb=6, dmrs_mask=mask_of(0), trs_mask=mask_of(*range(1, 12)),
+                          dmrs_n_id=12, trs_n_id=34, freq_shift=1, time_shift=1, delay_class=2,
+                          k_dc=36)
+    channel = Channel(110, delays_us=(0.0, 0.3), powers_db=(0.0, -4.0), freq_offset_hz=400.0,
+                      snr_db=30.0, drift_samples=0.1)
+    case = Case("loop_updates", config, channel, num_taps)
+    case.idle(16)
+    case.event([write(model.REG_IRQ_ENABLE, IRQ_LOOP), wait(IRQ_SETTLE), irq(0)])
+    case.idle(200)
+
+    # Ten updates a slot, each TRS symbol pairing with the one before
+    case.symbols(4, range(14))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [read_counts()] + clear_interrupts(IRQ_LOOP))
+    case.idle(SETTLE_AFTER)
+
+    # UPDATE_COUNT past 16, LOOP_UPDATE masked
+    case.symbols(5, range(14))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [
+        read_counts(),
+        read(model.REG_IRQ_STATUS, IRQ_LOOP, mask=IRQ_ALL),
+        irq(1),
+        write(model.REG_IRQ_ENABLE, IRQ_PROTOCOL),
+        wait(IRQ_SETTLE),
+        irq(0),
+        write(model.REG_IRQ_STATUS, IRQ_LOOP),
+    ])
+    case.idle(SETTLE_AFTER)
+
+    # Beats outside a symbol
+    lines = case.symbol_lines(6, 2)
+    case.emit(lines[10:20])
+    case.idle(SETTLE_BEFORE + 50)
+    case.event([read_counts()] + clear_interrupts(IRQ_PROTOCOL))
+    case.idle(SETTLE_AFTER)
+    return case
+
+
+def case_kernel_access(num_taps):
+    config = model.Config(enable=0, n_rb=6, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
+                          delay_class=3, k_dc=36)
+    case = Case("kernel_access", config, Channel(111), num_taps, readback=True)
+    generator = numpy.random.default_rng(111)
+    first, second, third, fourth = [int.from_bytes(generator.bytes(16), "little") for _ in range(4)]
+    case.idle(16)
+
+    # Back-to-back accesses while disabled and idle
+    case.event(
+        load_kernel_data(first)
+        + [kernel_write(KERNEL_FIRST), kernel_write(KERNEL_SECOND)]
+        + load_kernel_data(second)
+        + [kernel_write(KERNEL_THIRD), kernel_read(KERNEL_FIRST)]
+        + check_kernel_data(first)
+        + [kernel_read(KERNEL_THIRD)]
+        + check_kernel_data(second)
+        + load_kernel_data(third)
+        + [kernel_write(KERNEL_THIRD), kernel_read(KERNEL_SECOND)]
+        + check_kernel_data(first)
+        + [kernel_read(KERNEL_THIRD)]
+        + check_kernel_data(third)
+        + [read(model.REG_KERNEL_CMD, KERNEL_THIRD),
+           read(model.REG_STATUS, STATUS_IDLE, mask=STATUS_LOCAL)]
+        + load_kernel_data(fourth))
+    case.idle(KERNEL_LIST_LINES)
+
+    # Long dsp_clk reset while a write waits; the bus ends the access
+    # during the reset, before the bench gives up on PREADY
+    case.event(
+        [write_error(model.REG_KERNEL_CMD, KERNEL_WRITE | KERNEL_FOURTH),
+         read(model.REG_STATUS, STATUS_RESET, mask=STATUS_RESET | STATUS_KERNEL)]
+        + check_kernel_data(fourth)
+        + [write_error(model.REG_KERNEL_CMD, KERNEL_FIRST)]
+        + check_kernel_data(fourth)
+        + [read(model.REG_KERNEL_CMD, KERNEL_FIRST)])
+    case.idle(ABORT_RESET_DELAY)
+    case.reset(ABORT_RESET_LINES)
+    case.idle(KERNEL_LIST_LINES)
+
+    # Read just after a dsp_clk reset too short to show in DSP_RESET: the
+    # dsp_clk side, not yet idle, refuses it; then accesses once idle again
+    case.event(
+        [write_error(model.REG_KERNEL_CMD, KERNEL_FIRST)]
+        + check_kernel_data(fourth)
+        + [wait(KERNEL_RECOVERY),
+           poll(model.REG_STATUS, STATUS_LOCAL, STATUS_IDLE),
+           kernel_read(KERNEL_FIRST)]
+        + check_kernel_data(first)
+        + load_kernel_data(fourth)
+        + [kernel_write(KERNEL_FOURTH), kernel_read(KERNEL_SECOND)]
+        + check_kernel_data(first)
+        + [kernel_read(KERNEL_FOURTH)]
+        + check_kernel_data(fourth))
+    case.idle(REFUSE_RESET_DELAY)
+    case.reset(REFUSE_RESET_LINES)
+
+    # Idle tail, so that dsp_rst_n is low for less than half the run
+    case.idle(KERNEL_LIST_LINES + ABORT_RESET_LINES)
     return case
 
 
@@ -634,6 +814,8 @@ CASES = {
     "dsp_reset":       case_dsp_reset,
     "apb_reset":       case_apb_reset,
     "apply_pending":   case_apply_pending,
+    "loop_updates":    case_loop_updates,
+    "kernel_access":   case_kernel_access,
 }
 
 

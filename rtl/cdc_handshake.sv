@@ -146,4 +146,19 @@ module cdc_handshake #(
   assign destination_fresh   = request_seen_low;
   assign destination_data    = held_data;
 
+  // Data check for simulation
+  // The held data must be still for a destination cycle before its take. A
+  // requester that reloads too soon after its own reset breaks this.
+  logic [DATA_WIDTH-1:0] data_seen;
+
+  always_ff @(posedge destination_clk) begin
+    data_seen <= held_data;
+  end
+
+  always_ff @(posedge destination_clk) begin
+    if (destination_request && destination_acknowledge) begin
+      assert (held_data == data_seen) else $error("cdc_handshake: held data moved before its take");
+    end
+  end
+
 endmodule
