@@ -157,7 +157,7 @@ module cdc_handshake #(
 
   always_ff @(posedge destination_clk) begin
     if (destination_request && destination_acknowledge) begin
-      assert (held_data == data_seen) else $error("cdc_handshake: held data moved before its take");
+      assert (held_data === data_seen) else $error("cdc_handshake: held data moved before its take");
     end
   end
 

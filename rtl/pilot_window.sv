@@ -226,7 +226,7 @@ module pilot_window
 
   // The S5 pilot heads the line, as the edge window of subcarrier 0 ends on it
   assign line_with_head = {pilot_line, s5_pilot};
-  assign newest_first   = line_with_head[window_offset +: NUM_TAPS];
+  assign newest_first   = line_with_head >> (32 * window_offset);
 
   always_ff @(posedge gated_clk) begin
     for (int tap = 0; tap < NUM_TAPS; tap++) begin

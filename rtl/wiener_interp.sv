@@ -178,14 +178,14 @@ module wiener_interp #(
 
   (* keep *) always_ff @(posedge gated_clk) begin
     for (int tap = 0; tap < NUM_TAPS; tap++) begin
-      in_phase_pilots[tap] <= s21_window[tap][15:0];
+      in_phase_pilots[tap] <= 16'(s21_window[tap]);
       in_phase_taps[tap]   <= kernel_ram_rdata[12*tap +: 12];
     end
   end
 
   (* keep *) always_ff @(posedge gated_clk) begin
     for (int tap = 0; tap < NUM_TAPS; tap++) begin
-      quadrature_pilots[tap] <= s21_window[tap][31:16];
+      quadrature_pilots[tap] <= 16'(s21_window[tap] >> 16);
       quadrature_taps[tap]   <= kernel_ram_rdata[12*tap +: 12];
     end
   end
