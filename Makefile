@@ -1,0 +1,68 @@
+# =============================================================================
+# Makefile
+# Build targets for chest
+# =============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+VARIANT   ?= base
+
+WORK      := $(CURDIR)/build/flow
+RESULTS   := $(WORK)/results/asap7/chest/$(VARIANT)
+LOGS      := $(WORK)/logs/asap7/chest/$(VARIANT)
+FLOORPLAN := $(WORK)/floorplan/$(VARIANT)
+
+# The platform's list without DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(WORK) \
+       FLOW_VARIANT=$(VARIANT) \
+       NUM_CORES=$(THREADS) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth floorplan place ci-place
+
+# -----------------------------------------------------------------------------
+# Flow
+# -----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+$(FLOORPLAN)/outline.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
+	mkdir -p $(FLOORPLAN)
+	openroad -python -exit -no_splash flow/floorplan.py -- \
+	    --database $(RESULTS)/1_synth.odb --output $(FLOORPLAN) \
+	    > $(FLOORPLAN)/floorplan.log 2>&1 || { cat $(FLOORPLAN)/floorplan.log; exit 1; }
+	cat $(FLOORPLAN)/floorplan.log
+
+$(RESULTS)/2_floorplan.odb: $(FLOORPLAN)/outline.mk flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+	$(ORFS) do-floorplan
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+	$(ORFS) do-place
+
+floorplan: synth
+	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.odb
+
+place: floorplan
+	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# CI: the flow through placement, whose last step stops on an unconstrained
+# endpoint, an illegal placement or an open supply; then a name in the SDC
+# that matches nothing, the floorplan and scan targets, and the early sign-off
+# checks of the constraints and taps
+# -----------------------------------------------------------------------------
+
+UNMATCHED := WARNING STA-[0-9]+\] ([a-z ]+ '[^']*' not found|no valid objects)
+
+ci-place: place
+	! grep -E "$(UNMATCHED)" $(LOGS)/2_1_floorplan.log
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- \
+	    --database $(RESULTS)/3_place.odb --config flow/config.mk \
+	    --outline $(FLOORPLAN)/outline.mk
+	signoff run signoff/chest.toml --early $(RESULTS)/3_place.odb

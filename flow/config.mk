@@ -1,0 +1,92 @@
+# =============================================================================
+# config.mk
+# OpenROAD-flow-scripts settings for chest, by stage
+# =============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+
+export FLOW_VARIANT ?= base
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = chest
+export DESIGN_NICKNAME = chest
+
+export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/chest_pkg.sv \
+                        $(filter-out %/chest_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE       = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Read by the SDC: scan_en stays free in the flow so that shift paths get
+# hold repair. Sign-off holds it by mode.
+export SCAN_EN_FREE = 1
+
+# SRAM macros, with their typical-only view at every corner
+FAKERAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(FAKERAM_LIBS)
+
+# Signals on M2 to M7, with M1 for cell pins only; M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Corners for timing repair
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# The platform maps at its fast corner unless told otherwise. LVT comes first,
+# so flops and clock buffers are LVT. DONT_USE_CELLS is given on make's
+# command line, because the platform overwrites it.
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND      = slang
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# ABC's area script maps for delay here. After placement it left 6 endpoints
+# 14 ps short, against 144 endpoints 241 ps short with the speed script, for
+# 21% more cells and an SLVT share of 37% against 23%. Vt recovery after the
+# clock tree has to bring that share under the specification's 32%.
+export ABC_AREA ?= 1
+
+# Units stay whole, so that their cells carry the instance names that the
+# floorplan and the region guides query.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# flow/floorplan.py writes the L outline with the macro keep-outs
+# (outline.mk), the placement of macros and pins, and the region guides for
+# the global placer, from the synthesized netlist.
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
+-include $(FLOORPLAN_DIR)/outline.mk
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PLACE_DENSITY         ?= 0.62
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_guides.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
+
+# Hold inside the block reads some picoseconds worse in flat timing than
+# alone, so every hold repair aims 10 ps past zero.
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,22 @@
+# =============================================================================
+# global_place.tcl
+# After global placement: region guides out, scan chains in
+# =============================================================================
+
+set block [ord::get_db_block]
+
+# The global placer keeps each region guide as a fence. Repair buffers would
+# join no fence and be pushed out of them, so the guides end here.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSystemReserved]} {
+        $blockage setMaxDensity 0
+    }
+}
+
+source [file dirname [info script]]/scan_stitch.tcl
