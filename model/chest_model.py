@@ -7,7 +7,7 @@ import dataclasses
 import math
 from typing import Optional
 
-NUM_TAPS       = 8
+NUM_TAPS       = 6
 IDLE_CYCLES    = 64
 UPDATE_DELAY   = 64
 READY_RELEASE  = 4

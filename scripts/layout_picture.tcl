@@ -1,0 +1,29 @@
+# ============================================================================
+# layout_picture.tcl
+# PNG picture of a placed or routed database
+# ============================================================================
+
+# Usage: DATABASE=x.odb PICTURE=y.png openroad -no_init -exit scripts/layout_picture.tcl
+# The picture is drawn by the GUI without a window, as the flow's own
+# final report does.
+
+read_db $::env(DATABASE)
+
+set view {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  save_image -resolution 0.2 $::env(PICTURE)
+}
+gui::show $view false
+
+if { ![file exists $::env(PICTURE)] } {
+  puts "layout_picture: no picture was written"
+  exit 1
+}
