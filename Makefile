@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place ci-place
+.PHONY: synth floorplan place ci-place ci check-function model-test reset-xcheck cases picture
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -66,3 +66,37 @@ ci-place: place
 	    --database $(RESULTS)/3_place.odb --config flow/config.mk \
 	    --outline $(FLOORPLAN)/outline.mk
 	signoff run signoff/chest.toml --early $(RESULTS)/3_place.odb
+
+# -----------------------------------------------------------------------------
+# Function: model, cases, bench, coverage, mutants, four-state reset
+# -----------------------------------------------------------------------------
+
+model-test:
+	cd model && PYTHONDONTWRITEBYTECODE=1 python3 -m unittest
+
+# The committed cases must be what the generator writes
+cases:
+	rm -rf build/cases
+	PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py --output build/cases
+	diff -r -x README.rst build/cases tests/cases
+
+reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+
+check-function: model-test cases reset-xcheck
+	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants \
+	    -j $(THREADS) --out build/signoff/function
+
+# -----------------------------------------------------------------------------
+# Layout picture of the placed design
+# -----------------------------------------------------------------------------
+
+picture: $(RESULTS)/3_place.odb
+	DATABASE=$(RESULTS)/3_place.odb PICTURE=build/place.png \
+	    openroad -no_init -exit scripts/layout_picture.tcl
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: check-function ci-place

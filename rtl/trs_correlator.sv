@@ -269,10 +269,10 @@ module trs_correlator
   // Products
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] first_product;
-  logic signed [23:0] second_product;
   logic [1:0]         product_phase;
   logic               product_first;
+  logic signed [12:0] y_im_wide;
+  logic signed [12:0] y_im_signed;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -283,19 +283,35 @@ module trs_correlator
   end
 
   always_ff @(posedge gclk) begin
-    first_product  <= x_first * y_re;
-    second_product <= x_second * y_im;
-    product_phase  <= phase;
-    product_first  <= phase[1] ? freq_first : time_first;
+    product_phase <= phase;
+    product_first <= phase[1] ? freq_first : time_first;
   end
+
+  // Odd phases take the difference of the two products
+  assign y_im_wide   = 13'(y_im);
+  assign y_im_signed = phase[0] ? -y_im_wide : y_im_wide;
 
   // --------------------------------------------------------------------------
   // Product pair sum
   // --------------------------------------------------------------------------
 
+  // Two register stages, as the product and sum registers they replace
   logic signed [24:0] sum_value;
   logic [1:0]         sum_phase;
   logic               sum_first;
+
+  csa_sum #(
+    .TERMS              (2),
+    .MULTIPLICAND_WIDTH (12),
+    .MULTIPLIER_WIDTH   (13),
+    .SUM_WIDTH          (25),
+    .REG_LEVEL          (3)
+  ) u_pair_sum (
+    .clk           (gclk),
+    .multiplicands ({x_second, x_first}),
+    .multipliers   ({y_im_signed, 13'(y_re)}),
+    .sum           (sum_value)
+  );
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -306,11 +322,6 @@ module trs_correlator
   end
 
   always_ff @(posedge gclk) begin
-    if (product_phase[0]) begin
-      sum_value <= 25'(first_product) - 25'(second_product);
-    end else begin
-      sum_value <= 25'(first_product) + 25'(second_product);
-    end
     sum_phase <= product_phase;
     sum_first <= product_first;
   end
