@@ -71,6 +71,10 @@ ABORT_RESET_LINES  = 12000
 REFUSE_RESET_DELAY = 8
 REFUSE_RESET_LINES = 2
 
+# Idle lines after a paired TRS symbol, so that the next start falls after
+# its correlation sums are taken but within 64 cycles of its last beat
+UPDATE_GAP = 30
+
 CASE_FOLDER = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
@@ -415,9 +419,9 @@ def case_dmrs_average(num_taps):
 
 
 def case_trs_slots(num_taps):
-    config = model.Config(enable=1, n_rb=24, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
+    config = model.Config(enable=1, n_rb=25, dmrs_mask=mask_of(2), trs_mask=mask_of(4, 8),
                           dmrs_n_id=42, trs_n_id=513, freq_shift=1, time_shift=0, delay_class=1,
-                          k_dc=144)
+                          k_dc=150)
     channel = Channel(103, delays_us=(-0.1, 0.2), powers_db=(0.0, -6.0), freq_offset_hz=300.0,
                       snr_db=35.0, drift_samples=0.08)
     case = Case("trs_slots", config, channel, num_taps)
@@ -738,6 +742,22 @@ def case_loop_updates(num_taps):
     case.emit(lines[10:20])
     case.idle(SETTLE_BEFORE + 50)
     case.event([read_counts()] + clear_interrupts(IRQ_PROTOCOL))
+    case.idle(SETTLE_AFTER)
+
+    # Spans 2 and 1 back to back, so symbol 4 starts while the update of
+    # symbol 3 is still being formed. Symbol 12 starts less than 64 cycles
+    # after the last beat of symbol 4, so it commits the update of symbol 3,
+    # and symbol 13 commits the one of symbol 4.
+    case.symbols(7, (1, 3, 4))
+    case.idle(UPDATE_GAP)
+    case.symbols(7, (12, 13))
+    case.idle(SETTLE_BEFORE + 50)
+    case.event(read_loop_state() + [
+        read_counts(),
+        read(model.REG_IRQ_STATUS, IRQ_LOOP, mask=IRQ_ALL),
+        irq(0),
+        write(model.REG_IRQ_STATUS, IRQ_LOOP),
+    ])
     case.idle(SETTLE_AFTER)
     return case
 
