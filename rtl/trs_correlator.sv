@@ -181,6 +181,7 @@ module trs_correlator
   logic signed [11:0] x_second;
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
+  logic signed [12:0] y_im_negated;
   logic [1:0]         phase;
   logic               swapped;
   logic               time_on;
@@ -206,17 +207,18 @@ module trs_correlator
 
   always_ff @(posedge gclk) begin
     if (take) begin
-      phase      <= 2'd0;
-      x_first    <= pilot_i;
-      x_second   <= pilot_q;
-      y_re       <= swapped ? x_second : x_first;
-      y_im       <= swapped ? x_first : x_second;
-      time_on    <= (s4_pilot_index != 9'd0);
-      freq_on    <= take_freq;
-      time_first <= (s4_pilot_index == 9'd1);
-      freq_first <= (s4_pilot_index == 9'd0);
-      odd_pilot  <= s4_pilot_index[0];
-      read_bank  <= stored_bank;
+      phase        <= 2'd0;
+      x_first      <= pilot_i;
+      x_second     <= pilot_q;
+      y_re         <= swapped ? x_second : x_first;
+      y_im         <= swapped ? x_first : x_second;
+      y_im_negated <= swapped ? -13'(x_first) : -13'(x_second);
+      time_on      <= (s4_pilot_index != 9'd0);
+      freq_on      <= take_freq;
+      time_first   <= (s4_pilot_index == 9'd1);
+      freq_first   <= (s4_pilot_index == 9'd0);
+      odd_pilot    <= s4_pilot_index[0];
+      read_bank    <= stored_bank;
     end else if (phase_run) begin
       phase    <= phase + 2'd1;
       x_first  <= x_second;
@@ -224,8 +226,9 @@ module trs_correlator
 
       // Read data of the stored word, issued in phase 0
       if ((phase == 2'd1) && freq_on) begin
-        y_re <= odd_pilot ? read_word[43:32] : read_word[11:0];
-        y_im <= odd_pilot ? read_word[59:48] : read_word[27:16];
+        y_re         <= odd_pilot ? read_word[43:32] : read_word[11:0];
+        y_im         <= odd_pilot ? read_word[59:48] : read_word[27:16];
+        y_im_negated <= odd_pilot ? -13'($signed(read_word[59:48])) : -13'($signed(read_word[27:16]));
       end
     end
   end
@@ -287,9 +290,10 @@ module trs_correlator
     product_first <= phase[1] ? freq_first : time_first;
   end
 
-  // Odd phases take the difference of the two products
+  // Odd phases take the difference of the two products. The negated
+  // multiplier is loaded with y_im, to keep the negation off this path.
   assign y_im_wide   = 13'(y_im);
-  assign y_im_signed = phase[0] ? -y_im_wide : y_im_wide;
+  assign y_im_signed = phase[0] ? y_im_negated : y_im_wide;
 
   // --------------------------------------------------------------------------
   // Product pair sum
