@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place ci-place ci check-function model-test reset-xcheck cases picture
+.PHONY: synth floorplan place cts grt route final ci-place ci check-function model-test reset-xcheck cases picture
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -45,11 +45,36 @@ $(RESULTS)/2_floorplan.odb: $(FLOORPLAN)/outline.mk flow/config.mk flow/floorpla
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 	$(ORFS) do-place
 
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/vt_recovery.tcl flow/stage_report.tcl
+	$(ORFS) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/antenna.tcl flow/fill.tcl
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl flow/final_timing.tcl
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
 floorplan: synth
 	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.odb
 
 place: floorplan
 	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
+
+cts: place
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.odb
+
+grt: cts
+	$(MAKE) --no-print-directory $(RESULTS)/5_1_grt.odb
+
+route: grt
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.odb
+
+final: route
+	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # CI: the flow through placement, whose last step stops on an unconstrained
@@ -92,7 +117,7 @@ check-function: model-test cases reset-xcheck
 # -----------------------------------------------------------------------------
 
 picture: $(RESULTS)/3_place.odb
-	DATABASE=$(RESULTS)/3_place.odb PICTURE=build/place.png \
+	QT_QPA_PLATFORM=offscreen DATABASE=$(RESULTS)/3_place.odb PICTURE=build/place.png \
 	    openroad -no_init -exit scripts/layout_picture.tcl
 
 # -----------------------------------------------------------------------------

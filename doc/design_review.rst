@@ -10,7 +10,9 @@ The architecture was reviewed against the requirements before design work, by
 readings of ordinary operation, of limits, errors and mode changes, and of the
 budgets. Each fault found was shown by a failing case. The findings and their
 fixes are listed below, with the test or run that covers each. The result
-column is filled from the runs.
+column gives the outcome of the sign-off command's bench check, whose eleven
+runs all pass, of the four-state reset simulation and of the floorplan check on
+run P9. A check that has not been run yet is marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,7 @@ column is filled from the runs.
      - The synchronized reset is ORed into every clock-gate enable of its
        domain, and the synchronizers are never gated.
      - ``dsp_reset``, ``apb_reset``, four-state reset simulation
-     - not yet run
+     - pass (bench, eleven runs), four-state reset simulation pass
    * - R2
      - DMRS on symbols 2 and 11 with a 100 Hz offset are averaged without
        rotation, leaving the buffer 0.20 rad (11.5 degrees) from the channel
@@ -41,7 +43,7 @@ column is filled from the runs.
        double-symbol pair in one slot, which averages with weight 1/2 and
        starts φ at f/2.
      - ``dmrs_average``
-     - not yet run
+     - pass (bench, eleven runs)
    * - R3
      - TRS on symbols 4 and 8 of two slots every 20 ms pair over spans of 4,
        10, 4 and 262 symbols. The last wraps and reads -459 Hz against a true
@@ -49,8 +51,8 @@ column is filled from the runs.
      - high
      - Frequency pairs only the TRS symbols of one slot, scaled by the span
        from TUSER. The first TRS symbol of a slot only measures its slope.
-     - ``trs_slots``
-     - not yet run
+     - ``trs_slots``, ``loop_updates``
+     - pass (bench, eleven runs)
    * - R4
      - A static 0.5 µs delay gives a slope of 0.047 rad a subcarrier, which the
        DMRS pilots already carry, yet the rotator applied k times the slope,
@@ -62,7 +64,7 @@ column is filled from the runs.
      - ``static_delay``, with its one-sample step between the slot's two TRS
        symbols (symbol 6), because a step before the first TRS symbol changes
        both slopes alike and is not measured
-     - not yet run
+     - pass (bench, eleven runs)
    * - R5
      - The 84 µm kernel SRAM needs half the height to be at least 84.24 µm
        plus its halo. A square L at 54% is 163 µm high, so the macro does not
@@ -70,7 +72,7 @@ column is filled from the runs.
      - high
      - H is at least 173 µm, and W follows from the area.
      - floorplan check, CI placement run
-     - not yet run
+     - floorplan check pass on run P9
    * - R6
      - TREADY gated by the raw reset pin is an asynchronous path to an output,
        which can split the demapper's pointer and data registers.
@@ -78,7 +80,7 @@ column is filled from the runs.
      - TREADY is a register driven from the reset synchronizer and the applied
        enable.
      - ``dsp_reset``, crossing check
-     - not yet run
+     - ``dsp_reset`` pass (bench, eleven runs), crossing check not run
    * - R7
      - A reset at beat 600 of a DMRS symbol flushes beats in flight, and the
        stream resumes mid-symbol with no defined window, phase or buffer.
@@ -87,7 +89,7 @@ column is filled from the runs.
        beat, and estimates from the empty buffer, leave at latency L flagged
        invalid.
      - ``dsp_reset``
-     - not yet run
+     - pass (bench, eleven runs)
    * - R8
      - An apply taken when the input goes idle lands on beats still in the
        pipeline at a time set by the synchronizer. An APB write or reset during
@@ -97,7 +99,7 @@ column is filled from the runs.
        registers are not reset, and configuration writes during a pending
        apply end with PSLVERR.
      - ``apply_pending``, ``apb_reset``
-     - not yet run
+     - pass (bench, eleven runs)
    * - R9
      - A kernel read during a slot either corrupts an estimate or waits about
        17,800 cycles, and a kernel access during a ``dsp_clk`` reset hangs the
@@ -106,8 +108,8 @@ column is filled from the runs.
      - A kernel access is sent only when the ``dsp_clk`` side is disabled,
        idle and out of reset and no apply is pending, and otherwise ends at
        once with PSLVERR.
-     - ``apply_pending``, ``dsp_reset``
-     - not yet run
+     - ``apply_pending``, ``dsp_reset``, ``kernel_access``
+     - pass (bench, eleven runs)
    * - R10
      - Counted from first input to last output a symbol takes 1,272 + L
        cycles, 1,303 at 10 taps. The latency table also missed the copy at
@@ -117,15 +119,16 @@ column is filled from the runs.
        beats. The table counts the copy and the seeding stage, giving
        L = 2 × ``NUM_TAPS`` + 12.
      - ``workload``, latency figure of every run
-     - not yet run
+     - pass (bench, eleven runs), L of 24 in every run with estimates,
+       symbol spacing 1,272 cycles in ``workload``
    * - R11
      - With the register file in the lower-left, the lower half held about
        41,700 cells and three macros at 63% against 37% in the upper arm.
      - medium
      - Every unit that does not feed the interpolator or the rotator is placed
        in the upper-left quarter.
-     - density after placement, floorplan check
-     - not yet run
+     - density after the clock tree, floorplan check
+     - floorplan check pass on run P9, density not run
 
 =================
 2 Second review
@@ -154,7 +157,7 @@ the bench run that covers each.
        two TRS symbols of one slot. Δs is cleared at each replacing DMRS symbol
        and advanced by g each symbol, as φ is by f. A static delay gives g = 0.
      - ``static_delay``
-     - not yet run
+     - pass (bench, eleven runs)
    * - C2
      - A carrier that starts at common resource block n > 0 takes its pilots
        from sequence element 6n (DMRS) or 3n (TRS) on. A generator that always
@@ -164,7 +167,7 @@ the bench run that covers each.
        1600 + 12n (DMRS) and 1600 + 6n (TRS). Seeding takes one more stage,
        which L includes.
      - ``small_symbol``
-     - not yet run
+     - pass (bench, eleven runs)
    * - C3
      - An update from the last TRS symbol before a pause waits for symbol
        l + 2, which never comes while software holds the stream to apply. An
@@ -173,8 +176,8 @@ the bench run that covers each.
      - The apply is taken after 64 cycles without a beat, when every update is
        computed. An uncommitted update is kept through the apply and commits
        at the first qualifying symbol start after it.
-     - ``apply_pending``
-     - not yet run
+     - ``apply_pending``, ``loop_updates`` for the commit rule
+     - pass (bench, eleven runs)
    * - C4
      - A kernel write issued just after an apply that enables the estimator is
        checked against a status word from before the enable. It is sent and
@@ -184,8 +187,8 @@ the bench run that covers each.
        unless disabled, idle and having seen the request low since its reset.
        The ``apb_clk`` side also refuses a kernel command while an apply is
        pending (D2). A refused access ends with PSLVERR.
-     - ``apply_pending``
-     - not yet run
+     - ``apply_pending``, ``kernel_access``
+     - pass (bench, eleven runs)
    * - C5
      - A DMRS symbol damaged at beat 600 has overwritten half the buffer, while
        the valid flag is still set from the previous DMRS symbol. The next
@@ -195,7 +198,7 @@ the bench run that covers each.
        at its undamaged end. Estimates from an empty buffer are flagged
        invalid.
      - ``protocol_errors``
-     - not yet run
+     - pass (bench, eleven runs)
    * - C6
      - A ``dsp_clk`` reset of a few cycles during a status transfer drops the
        request and raises it again with a new word while the ``apb_clk`` side
@@ -204,8 +207,11 @@ the bench run that covers each.
      - After its own reset a requester holds its request low and its data
        unchanged for four cycles of the other clock (48 ``dsp_clk`` or 2
        ``apb_clk`` cycles) and until the acknowledge is low.
-     - ``dsp_reset``
-     - not yet run
+     - ``dsp_reset``, which ends with sixty short resets across the status
+       crossing, and the assertion in ``cdc_handshake`` that the held data is
+       still for a destination cycle before its take
+     - pass (bench, eleven runs). With the status holdoff removed,
+       ``dsp_reset`` fails on the assertion.
 
 ============================
 3 Changes settled in the RTL
@@ -234,7 +240,7 @@ run that covers each.
      - An apply empties the DMRS buffer and drops the stored TRS symbol.
        Loop state, pending updates and counts are kept.
      - ``apply_pending``, ``apb_reset``
-     - not yet run
+     - pass (bench, eleven runs)
    * - D2
      - A kernel write issued straight after the APPLY write of an enabling
        apply is checked against a status word from before the apply. It ends
@@ -245,7 +251,7 @@ run that covers each.
        APPLY_PENDING is 1. An access just after an enabling apply then always
        ends with PSLVERR.
      - ``apply_pending``
-     - not yet run
+     - pass (bench, eleven runs)
    * - D3
      - A kernel access that ends as soon as its answer arrives leaves the
        acknowledge high for a few cycles. A second KERNEL_CMD write issued
@@ -254,4 +260,4 @@ run that covers each.
      - The access ends only when its handshake is back at rest, about 8 wait
        cycles. KERNEL_BUSY is then 0 after each completed access.
      - ``kernel_access``
-     - not yet run
+     - pass (bench, eleven runs)

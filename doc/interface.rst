@@ -46,9 +46,9 @@ Name                    Dir  Width  Clock        Description                    
                                                  insertion
 ======================  ===  =====  ===========  ==============================================  =======
 
-``chest`` has one parameter, ``NUM_TAPS`` (6 to 10, 8 by default), which sets
-the latency L = 2 × ``NUM_TAPS`` + 12 (Cornwallite-CHEST Specification,
-section 3).
+``chest`` has one parameter, ``NUM_TAPS`` (6 to 10, 6 by default), which sets
+the latency L = 2 × ``NUM_TAPS`` + 12, 24 cycles at 6 taps (Cornwallite-CHEST
+Specification, section 3).
 
 ===================
 2 Resource elements
@@ -152,7 +152,7 @@ Bits       Field     Access  Reset                     Description
 [31:16]    IDENT     RO      0xC4E5                    block identifier
 =========  ========  ======  ========================  ====================================
 
-At 8 taps the register reads 0xC4E51C08.
+At 6 taps, the default, the register reads 0xC4E51806.
 
 4.3 CTRL (0x004)
 ----------------

@@ -18,32 +18,56 @@ modem's DSP clock, so each slot finishes early and the clocks are gated for the
 rest of it.
 
 The interpolator's tap count ``NUM_TAPS`` is the sizing parameter of
-``chest``. It is planned at 8, may be set from 6 to 10, and is fixed at the
-first synthesis to come nearest the planned size. Throughput does not depend on
-it. The latency is L = 2 × ``NUM_TAPS`` + 12 cycles (section 3).
+``chest``. It was planned at 8 and may be set from 6 to 10. The first synthesis,
+at 8 taps (run P7), gave 33,037 cells for the window and interpolator against
+the planned 26,000 and 75,155 for the block against 50,000. ``NUM_TAPS`` is
+therefore 6, the count that comes nearest both plans. Throughput does not depend
+on it. The latency is L = 2 × ``NUM_TAPS`` + 12 cycles, 24 at 6 taps
+(section 3).
 
-The units are listed below with their modules and planned sizes.
+The units are listed below with their modules, planned sizes and the cell
+counts of run P9 at 6 taps.
 
-==============================  ====================  ========================================  =======================
-Unit                            Module                Content                                   Planned cells
-==============================  ====================  ========================================  =======================
-Input stage                     ``re_input``          port registers, TUSER decode, symbol      part of 8,500
+==============================  ====================  ========================================  =========================  ======
+Unit                            Module                Content                                   Planned cells              Run P9
+==============================  ====================  ========================================  =========================  ======
+Input stage                     ``re_input``          port registers, TUSER decode, symbol      part of 8,500                 694
                                                       type, protocol checks
-Gold generator                  ``gold_gen``          pilot sequence with start registers       part of 8,500
-Pilot extractor and LS          ``pilot_ls``          pilot selection, product with the         part of 8,500
+Gold generator                  ``gold_gen``          pilot sequence with start registers       part of 8,500               4,129
+Pilot extractor and LS          ``pilot_ls``          pilot selection, product with the         part of 8,500               1,205
                                                       conjugate QPSK reference
-DMRS buffer and time averager   ``dmrs_buffer``       two 256x64 SRAMs, replace or average      part of 8,500
-Pilot window                    ``pilot_window``      lookahead line, window, kernel address    part of 26,000
-Wiener interpolator             ``wiener_interp``     256x128 kernel SRAM,                      26,000 with the window
+DMRS buffer and time averager   ``dmrs_buffer``       two 256x64 SRAMs, replace or average      part of 8,500               2,074
+Pilot window                    ``pilot_window``      lookahead line, window, kernel address    part of 26,000              5,462
+Wiener interpolator             ``wiener_interp``     256x128 kernel SRAM,                      26,000 with the window     19,257
                                                       2 × ``NUM_TAPS`` real multipliers,
                                                       carry-save trees
-TRS correlator                  ``trs_correlator``    two 256x64 SRAMs, time and frequency      part of 7,500
+TRS correlator                  ``trs_correlator``    two 256x64 SRAMs, time and frequency      part of 7,500               4,554
                                                       correlation
-Tracking loop                   ``track_loop``        CORDIC, loop filters, symbol phase        7,500 with the correlator
-Rotator                         ``rotator``           phase accumulator, sine table, complex    8,000
+Tracking loop                   ``track_loop``        CORDIC, loop filters, symbol phase        7,500 with the correlator  12,761
+Rotator                         ``rotator``           phase accumulator, sine table, complex    8,000                       9,533
                                                       multiply
-Register file                   ``apb_regs``          registers, crossings, kernel access       part of 8,500
-==============================  ====================  ========================================  =======================
+Register file                   ``apb_regs``          registers, crossings, kernel access       part of 8,500               4,679
+==============================  ====================  ========================================  =========================  ======
+
+The counts of run P9 are taken from the flow's synthesis report by
+``scripts/unit_cells.py``. The block holds 64,375 cells against the planned
+50,000, a total that includes the five macros and 22 cells of the top level and
+the reset synchronizers. The planned groups compare as given below.
+
+==================================  =======  =======
+Group                               Planned   Run P9
+==================================  =======  =======
+Window and interpolator              26,000   24,719
+Rotator                               8,000    9,533
+TRS correlator and tracking loop      7,500   17,315
+Other units                           8,500   12,781
+Block                                50,000   64,375
+==================================  =======  =======
+
+The block stays above its planned size mainly in the tracking units, which hold
+the per-symbol phase multipliers, the CORDIC ring and the serial measure
+multipliers, and in the held copies of the register file. No function was cut
+to reach the plan, and no logic was added.
 
 SRAM macros, clock gates and synchronizers are instantiated only inside their
 wrapper modules (``sram_256x64``, ``sram_256x128``, ``clock_gate``,
@@ -211,10 +235,10 @@ classes. The estimate is then rotated by the tracked phase (section 5.6).
 ------------------
 
 The stream passes through one register stage per cycle, with the stages listed
-below. Stage numbers are those at 8 taps.
+below. Stage numbers are those at 6 taps, the built count.
 
 ===========  ======================  ============================================  =======  ========
-Stage        Unit                    Content                                       8 taps   10 taps
+Stage        Unit                    Content                                       6 taps   10 taps
 ===========  ======================  ============================================  =======  ========
 S1           ``re_input``            port registers                                1        1
 S2           ``re_input``,           symbol type, protocol checks, symbol          1        1
@@ -225,21 +249,24 @@ S3           ``gold_gen``,           c_init, seeding jump, four rounded LS      
 S4           ``pilot_ls``            LS estimate, TRS pilots to the correlator,    1        1
                                      symbol start to the tracking loop
 S5           ``dmrs_buffer``         time average or buffer read                   1        1
-S6 to S20    ``pilot_window``        lookahead, window position, kernel address    15       19
-                                     at S20
-S21          ``pilot_window``        window register, kernel read data             1        1
-S22          ``wiener_interp``       copy at each multiplier group                 1        1
-S23, S24     ``wiener_interp``       multiply and sum                              2        2
-S25          ``wiener_interp``       round and saturate                            1        1
-S26, S27     ``rotator``             complex multiply                              2        2
-S28          ``rotator``             round, saturate, output registers             1        1
-L                                                                                  28       32
+S6 to S16    ``pilot_window``        lookahead, window position, kernel address    11       19
+                                     at S16
+S17          ``pilot_window``        window register, kernel read data             1        1
+S18          ``wiener_interp``       copy at each multiplier group                 1        1
+S19, S20     ``wiener_interp``       multiply and sum                              2        2
+S21          ``wiener_interp``       round and saturate                            1        1
+S22, S23     ``rotator``             complex multiply                              2        2
+S24          ``rotator``             round, saturate, output registers             1        1
+L                                                                                  24       32
 ===========  ======================  ============================================  =======  ========
 
 The stages before the lookahead and after it add to 13 cycles, and the
-lookahead takes 2 × ``NUM_TAPS`` - 1, so L = 2 × ``NUM_TAPS`` + 12. At 8 taps
-L is 28, 4 cycles inside the specification's limit of 32, and at 10 taps it
-reaches 32 exactly. The sequence seeding is explained in section 6.3.
+lookahead takes 2 × ``NUM_TAPS`` - 1, so L = 2 × ``NUM_TAPS`` + 12. At 6 taps
+L is 24, 8 cycles inside the specification's limit of 32. At 8 taps the
+lookahead takes 15 cycles and L is 28, and at 10 taps L reaches 32 exactly. The
+sequence seeding is explained in section 6.3. Signal names in the RTL that carry
+a stage number (``s17_``, ``s21_``, ``s25_``) keep the numbering of 8 taps. At
+6 taps they carry the beat at S16, S17 and S21.
 
 The estimate for subcarrier k cannot be formed before the window's last pilot,
 at subcarrier p_max, has passed S5. Inside the band p_max lies about
@@ -250,26 +277,27 @@ never passes N_SC - 1. Because a symbol arrives without gaps, a lookahead of
 2 × ``NUM_TAPS`` - 1 beats completes the window of every subcarrier.
 
 The rotator's phase path runs alongside the interpolator and adds no latency.
-Its stages at 8 taps are listed below.
+Its stages at 6 taps are listed below.
 
 ===========  ==================================================================
 Stage        Content
 ===========  ==================================================================
-S17          θ0 and Δs taken from the tracking loop on the symbol's first beat
-S18          phase accumulator
-S19 to S23   table index carried with the beat
-S24          quarter-wave sine and cosine tables
-S25          quadrant signs, cosine and sine registers
+S16          θ0 and Δs taken from the tracking loop on the symbol's first beat
+S17          phase accumulator
+S18, S19     table index carried with the beat
+S20          quarter-wave sine and cosine tables
+S21          quadrant signs, cosine and sine registers
 ===========  ==================================================================
 
-The rotator takes a symbol's θ0 and Δs when the symbol's first beat is at the
-stage min(12, 2 × ``NUM_TAPS`` - 1) after S5, which is S17 at 8 and 10 taps and
-S16 at 6 taps. The tracking loop sees the symbol start at S4 and must
-present θ0 and Δs within 12 cycles of that start (6 cycles as built) and hold
-them until one cycle after the next symbol start at S4. A symbol whose
-successor starts less than min(12, 2 × ``NUM_TAPS`` - 1) cycles after it is
-interrupted within the window reach of its first beat (section 7.2). All of its
-estimates are then invalid, and its phase is not needed.
+At 8 taps the same steps take S17, S18, S19 to S23, S24 and S25. The rotator
+takes a symbol's θ0 and Δs when the symbol's first beat is at the stage
+min(12, 2 × ``NUM_TAPS`` - 1) after S5, which is S16 at 6 taps and S17 at 8
+and 10 taps. The tracking loop sees the symbol start at S4 and must present θ0
+and Δs within 12 cycles of that start (6 cycles as built) and hold them until
+one cycle after the next symbol start at S4. A symbol whose successor starts
+less than min(12, 2 × ``NUM_TAPS`` - 1) cycles after it is interrupted within
+the window reach of its first beat (section 7.2). All of its estimates are then
+invalid, and its phase is not needed.
 
 3.2 Throughput
 --------------
@@ -283,8 +311,9 @@ add to it.
 3.3 Multiply stages
 -------------------
 
-The multiply-and-sum (S23, S24) and the rotator's complex multiply (S26, S27)
+The multiply-and-sum (S19, S20) and the rotator's complex multiply (S22, S23)
 are built by ``csa_sum``, one carry-save tree for each output component. The
+correlator's product pair (section 5.1) uses the same tree. The
 partial products are radix-4 Booth rows. Each multiplier is recoded into digits
 from -2 to 2, and each row holds one digit times the multiplicand, inverted for
 a negative digit, with its sign bit inverted. One sparse row for each term
@@ -296,19 +325,22 @@ the tree. The pipeline register is placed after REG_LEVEL levels, a parameter
 of ``csa_sum``. Rows of equal weight from all terms sit next to each other, so
 that each group of three is aligned. The trees as built are listed below.
 
-=====================  =====  ================================  ====  ======  =========
-Tree                   Terms  Multiplicand × multiplier         Rows  Levels  REG_LEVEL
-=====================  =====  ================================  ====  ======  =========
-Interpolator, I or Q   8      16-bit pilot × 12-bit tap         57    9       5
-Rotator, I or Q        2      16-bit estimate × 16-bit cosine   19    6       3
-                              or sine
-=====================  =====  ================================  ====  ======  =========
+=========================  =====  ================================  ====  ======  =========
+Tree                       Terms  Multiplicand × multiplier         Rows  Levels  REG_LEVEL
+=========================  =====  ================================  ====  ======  =========
+Interpolator, I or Q       6      16-bit pilot × 12-bit tap         43    9       5
+Rotator, I or Q            2      16-bit estimate × 16-bit cosine   19    6       3
+                                  or sine
+Correlator product pair    2      12-bit sample × 13-bit            17    6       3
+                                  multiplier
+=========================  =====  ================================  ====  ======  =========
 
-At 8 taps the interpolator tree holds 48 Booth rows, 8 negation rows and the
+At 6 taps the interpolator tree holds 36 Booth rows, 6 negation rows and the
 constant row. Its first stage takes the Booth selection and five levels, which
-balances the remaining four levels and the final adder in the second stage. The
-rotator's first stage is kept the lighter one, because its operands travel from
-the interpolator.
+leave 7 rows, and this balances the remaining four levels and the final adder in
+the second stage. At 8 taps the tree holds 57 rows over the same nine levels.
+The rotator's first stage is kept the lighter one, because its operands travel
+from the interpolator.
 
 Every stage of these trees must use at least 60% of the 889 ps period, which is
 533 ps at SS after routing. REG_LEVEL is chosen so that both stages of each
@@ -320,8 +352,8 @@ never padded.
 
 Every cycle the window (``NUM_TAPS`` pilots of 32 bits) and the kernel word
 reach all 2 × ``NUM_TAPS`` multipliers, against the limit of 24 sinks per
-estimate-path register. Both are registered once at their source (S21) and
-again at each multiplier group (S22), one copy for the I tree and one for the
+estimate-path register. Both are registered once at their source (S17) and
+again at each multiplier group (S18), one copy for the I tree and one for the
 Q tree, so that each copy feeds one multiplier for each tap. In the Booth rows a
 pilot bit then drives two select gates in each of the six rows of its product,
 12 in all and 18 for the sign bit. A tap bit drives the recoding of at most two
@@ -341,7 +373,7 @@ Path               Budget                     Placement that meets it
 =================  =========================  ================================================
 RE pins to S1      889 - 310 - 27 = 552 ps    S1 registers at the inner corner, beside the
                                               RE pins
-S28 to pins        889 - 445 - 27 = 417 ps    output registers directly above their pins,
+S24 to pins        889 - 445 - 27 = 417 ps    output registers directly above their pins,
                                               the budget covering clock insertion,
                                               clock-to-output and wire
 APB pins           10 - 4.5 = 5.5 ns          register file beside the APB pins
@@ -401,10 +433,10 @@ cycles.
 -----------------
 
 The kernel memory is addressed by {DELAY_CLASS[1:0], POS[5:0]} (section 2.6).
-Each of the four classes uses 2 × ``NUM_TAPS`` + 1 of its 64 words, 17 at 8
+Each of the four classes uses 2 × ``NUM_TAPS`` + 1 of its 64 words, 13 at 6
 taps and 21 at 10. The stream reads one word for every accepted beat while the
-estimator is enabled, with the address presented at S20 and the data used at
-S21, and it never reads the memory while disabled.
+estimator is enabled, with the address presented at S16 and the data used at
+S17, and it never reads the memory while disabled.
 
 Software loads the kernels through the register file. An access is sent only
 when the ``dsp_clk`` side reports that it is disabled, idle and out of reset and
@@ -448,6 +480,15 @@ stored symbol, over a span of l - l_stored symbols (1 to 13).
 
 A TRS symbol is never paired with one of an earlier slot, so the first TRS
 symbol of a slot only measures its slope.
+
+Each pilot takes four cycles, one for each sum of a product pair: the real and
+imaginary parts of its time product and then of its frequency product. The
+pilot's two 12-bit samples are the multiplicands, and its partner's samples
+(y_re, y_im) the multipliers. The pair is reduced by one ``csa_sum`` tree
+(section 3.3) in two register stages, one after level 3 and one after the final
+adder. An imaginary part subtracts its second product, so the multiplier is 13
+bits wide and -y_im is loaded beside y_im with the operands, which leaves only a
+select in front of the tree.
 
 5.2 Angle computation
 ---------------------
@@ -906,17 +947,23 @@ restricted.
 
 The die is an L. With a bounding box of W × H, the upper-right quarter
 [W/2, W] × [H/2, H] is the notch for the FFT engine's buffer SRAMs and is not
-part of the die, so the L area is 3WH/4. W and H are set for a utilization of
-54% of the L area, counting cells and macros over the core, and are fixed at
-RTL freeze.
+part of the die. The core is the L with every edge moved in by a margin m of
+1.08 µm (four rows). W and H are set for a utilization of 54% of the core,
+counting cells and macros, with every flop at the size of its scan flop, and
+are fixed at RTL freeze.
 
 The kernel SRAM is 84 µm tall, 84.24 µm on the 0.27 µm row grid, and must fit
-in one half of the height with its halo, so H is at least 173 µm. W follows
-from the area.
+in one half of the height with its halo, so H is at least 173 µm. The floorplan
+script takes H as the larger of 173 µm and the side of a square bounding box,
+and W follows from the area, as given below. H is rounded up so that each half
+holds whole rows, and W so that W/2 holds whole 0.054 µm sites.
 
 ::
 
-    W = (A_cells + A_macros) / (0.54 × 0.75 × H)
+    A       = (A_cells + A_macros) / 0.54
+    A_core  = (W - 2m)(H/2 - 2m) + (W/2 - 2m) H/2
+    H       = max(173 µm, sqrt(4 A / 3))
+    W       = (A + 2m (H/2 - 2m) + m H) / (3 H/4 - 2m)      so that A_core = A
 
 The macro areas are listed below.
 
@@ -928,29 +975,32 @@ fakeram_256x128    1      16.72 × 84.00    1,404.48
 Total              5                       4,213.44
 =================  =====  ===============  ==============
 
-With the planned 50,000 cells at about 0.13 µm² each (6,500 µm²), the L area
-is 19,840 µm². A square L would then be 163 µm high, too low for the kernel
-SRAM, and H = 173 µm gives W = 153 µm. These are estimates. The outline as
-built is recorded in the table below, whose values are set at the first
-synthesis.
+With the planned 50,000 cells at about 0.13 µm² each (6,500 µm²), and without
+the margin, the L area is 19,840 µm². A square L would then be 163 µm high, too
+low for the kernel SRAM, and H = 173 µm gives W = 153 µm. The synthesized block
+is larger (section 1), so at run P9 the square bounding box sets H, at
+174.6 µm before rounding, above the 173 µm floor. The outline of run P9 is given below. It is preliminary, because
+it follows each synthesis until RTL freeze, which has not been declared.
 
-.. list-table:: Outline as built (set at the first synthesis)
+.. list-table:: Outline at run P9 (preliminary)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - ``NUM_TAPS``
-     - set at the first synthesis
+     - 6
    * - Cells
-     - set at the first synthesis
+     - 64,375, including the 5 macros
    * - Cell area (µm²)
-     - set at the first synthesis
+     - 8,129, with the flops at scan size
    * - W (µm)
-     - set at the first synthesis
+     - 180.036
    * - H (µm)
-     - set at the first synthesis
-   * - Utilization of the L area
-     - set at the first synthesis
+     - 174.960
+   * - Core area of the L (µm²)
+     - 22,862
+   * - Utilization of the core at the floorplan
+     - 54.0%
 
 10.2 Placement
 --------------
@@ -977,10 +1027,15 @@ TRS SRAMs, correlator and loop               upper-left quarter, SRAMs side by s
 Register file and crossings                  upper-left quarter, beside the APB pins
 ===========================================  ===================================================
 
-The interpolator and rotator hold about 34,000 of the 50,000 cells, so every
-unit that does not feed them is placed in the upper-left quarter. With three
-macros in the lower half and two in the upper-left quarter, the estimate above
-gives 55% in the lower half and 53% in the upper-left quarter.
+In the plan the interpolator and rotator hold about 34,000 of the 50,000
+cells, so every unit that does not feed them is placed in the upper-left
+quarter. With three macros in the lower half and two in the upper-left quarter,
+that estimate gives 55% in the lower half and 53% in the upper-left quarter. At
+run P9 the window, interpolator and rotator hold 34,252 of the 64,375 cells, and
+the correlator, loop and register file 21,994. The floorplan script sizes a
+region for the upper-left units at the top of that quarter in proportion to
+their cell area, so that both sides of it start at the same density, and the
+flow removes the region after global placement.
 
 Every macro is placed in orientation R0, with its pins on its west side. The
 DMRS SRAMs face the inner corner and the kernel SRAM faces the interpolator. A
@@ -1004,23 +1059,44 @@ Clocks and resets                  4      left                    ``dsp_clk`` ne
 Scan                               17     left                    0.35 H to 0.75 H
 =================================  =====  ======================  ==========================================
 
-The left edge takes 103 pins in 0.4 H, about 69 µm at H = 173 µm, which is
-0.67 µm a pin.
+The left edge takes 103 pins in 0.4 H, about 70 µm at run P9's H of
+174.96 µm, which is 0.68 µm a pin.
 
 10.4 Power grid
 ---------------
 
-Standard cells take their supply from M1 rails along the rows. Straps on M5 and
-M6 join the rails to a mesh on M8 and M9, which carries only power, and the M5
-straps that cross the macros join their M4 supply rails. The grid follows the L
-outline and leaves the notch empty. The block's supply pins are on M9, and
-signals route on M1 to M7.
+Standard cells take their supply from M1 rails along the rows, doubled on M2
+for the vias up to M5. Straps on M5 and M6 join the rails to a mesh on M8 and
+M9, which carries only power, and the M5 straps that cross a macro join its M4
+supply bars. M6 and M8 run in the same direction, and pdngen does not stack
+vias from M6 to M9 through the M8 straps (PDN-0179), so straps on M7 join M6 to
+M8. The M7 straps lie under the M9 straps, so that M7 keeps its signal tracks
+elsewhere. The grid follows the L outline and leaves the notch empty.
+The block's supply pins are on M9, and signals route on M1 to M7. The grid as
+built is listed below, where the pitch is that of one VDD and VSS pair.
+
+=====  ============  ===========  ============  ===========  ================================
+Layer  Use           Width (µm)   Spacing (µm)  Pitch (µm)   Place
+=====  ============  ===========  ============  ===========  ================================
+M1     rails         0.018                      0.54         on the row edges
+M2     rails         0.018                      0.54         over the M1 rails
+M5     straps        0.12         0.072         5.4          across the rows
+M6     straps        0.288        0.096         5.4          along the rows
+M7     straps        0.544        2.656         21.6         under the M9 straps
+M8     mesh          1.6          1.6           21.6         along the rows
+M9     mesh, pins    1.6          1.6           21.6         across the rows
+=====  ============  ===========  ============  ===========  ================================
+
+pdngen places the cuts from M6 up closer than the rule deck allows, so the
+grid sets their pitch to 0.078 µm for V6 and V7 and to 0.114 µm for V8. Each
+macro keeps a 1.08 µm halo in the grid.
 
 Static IR drop must stay within 3% of the supply on each rail. The block is one
 level, so the whole budget is its own, from the M9 pins to the cell rails. The
 analysis takes 4 mW for each 256x64 SRAM and 6 mW for the 256x128, 22 mW in
 all, of which 14 mW lies in the lower-right quarter. Cell power is taken from
-the activity of the sustained workload run.
+the activity of the sustained workload run. The IR drop has not been analysed
+yet.
 
 10.5 Clock tree
 ---------------
@@ -1028,8 +1104,8 @@ the activity of the sustained workload run.
 The area centre of the L lies at (5W/12, 5H/12), as the mean of the lower half,
 centred at (W/2, H/4), and the upper-left quarter, centred at (W/4, 3H/4),
 weighted two to one. ``dsp_clk`` enters on the left edge near 0.42 H and runs
-as a straight trunk to that point before the tree, about 64 µm at the
-estimated W. Clock wires are estimated on M5 until the clock nets are routed.
+as a straight trunk to that point before the tree, about 75 µm at run P9's
+W. Clock wires are estimated on M5 until the clock nets are routed.
 The SRAM clock pins join the register tree after it is built, each at a buffer
 near the macro's pin side, so that the typical-only macro views do not steer
 the balance of the register tree. Clock gates are placed at the centre of

@@ -19,7 +19,7 @@ set view {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.2 $::env(PICTURE)
+  save_image -resolution 0.25 $::env(PICTURE)
 }
 gui::show $view false
 

@@ -1,0 +1,29 @@
+#############
+Run table
+#############
+
+Every run that decided something is listed below, in order. Slack is setup
+at SS and hold at FF, in ps, read by ``scripts/timing_classes.tcl`` on the
+placed database with ideal clocks and placement parasitics. Area is the
+flow's design area of cells and macros. Overflow and DRC counts need
+routing, which no run has reached yet.
+
+=====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
+Run    Commit    Stage reached          WNS (ps)   TNS (ps)     Hold      Overflow    DRC    Area (um2)   Record
+=====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
+P1     (flow)    placement, 8 taps      -515.4     -453,126     n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P2     (flow)    placement, 8 taps      -901.8     -1,156,599   n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P3     (flow)    placement, 8 taps      -658.7     -729,589     n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P4     (flow)    placement, 8 taps      -599.2     -629,049     n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P5     (flow)    placement, 8 taps      -240.8     -12,663      n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P6     (flow)    placement, 8 taps      -14.0      -36.4        n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P7     5838396   placement, 8 taps      +0.7       0            -0.3      not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
+P8     226dd34   placement, 6 taps      -106.5     -166.7       -0.3      not routed  n/a    12,475       p08_six_taps.rst
+P9     ff22167   placement, 6 taps      -80.8      -252.9       -0.3      not routed  n/a    12,304       p08_six_taps.rst
+P10    6130bf9   placement, 6 taps      -3.7       -6.2         -0.3      not routed  n/a    12,344       p08_six_taps.rst
+=====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
+
+P1 to P6 ran the flow scripts while they were being written, before their
+first commit, so they have no commit of their own. Their hold and area were
+not recorded. ``runs/p10_place.png`` is the picture of P10, drawn by
+``scripts/layout_picture.tcl``.
