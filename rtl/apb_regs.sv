@@ -6,7 +6,7 @@
 module apb_regs
   import chest_pkg::*;
 #(
-  parameter int NUM_TAPS = 8
+  parameter int NUM_TAPS = 6
 ) (
   input  logic         apb_clk,
   input  logic         apb_rst,

@@ -6,7 +6,7 @@
 module pilot_window
   import chest_pkg::*;
 #(
-  parameter int NUM_TAPS = 8
+  parameter int NUM_TAPS = 6
 ) (
   input  logic                      clk,
   input  logic                      rst,

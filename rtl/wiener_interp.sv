@@ -4,7 +4,7 @@
 // ============================================================================
 
 module wiener_interp #(
-  parameter int NUM_TAPS = 8
+  parameter int NUM_TAPS = 6
 ) (
   input  logic                      clk,
   input  logic                      rst,
