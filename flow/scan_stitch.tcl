@@ -262,8 +262,10 @@ foreach port [lsort -unique $chain_clocks] {
 
         # scan_en tree: a buffer at the centre of every group of consecutive
         # flops, fed by a buffer at the centre of the chain
+        # Buffers and nets take different names, since a Verilog netlist
+        # has one name space for both
         set chain_buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] \
-            "scan_enable_chain_$chain"]
+            "scan_enable_chain_${chain}_buffer"]
         set chain_net [odb::dbNet_create $block "scan_enable_chain_$chain"]
         [$chain_buffer findITerm A] connect $scan_enable
         [$chain_buffer findITerm Y] connect $chain_net
@@ -271,7 +273,7 @@ foreach port [lsort -unique $chain_clocks] {
         for {set first 0} {$first < [llength $members]} {incr first $scan_enable_group} {
             set group [lrange $members $first [expr {$first + $scan_enable_group - 1}]]
             set leaf_name "scan_enable_${chain}_[llength $leaves]"
-            set leaf [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] $leaf_name]
+            set leaf [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] ${leaf_name}_buffer]
             set leaf_net [odb::dbNet_create $block $leaf_name]
             [$leaf findITerm A] connect $chain_net
             [$leaf findITerm Y] connect $leaf_net

@@ -60,13 +60,6 @@ cat > "$build/netlist.tcl" <<'EOF'
 read_db $::env(SCAN_DATABASE)
 set block [ord::get_db_block]
 
-# Verilog has one name space for nets and instances, and the scan enable
-# buffers share their nets' names, so those buffers are renamed here.
-foreach instance [$block getInsts] {
-    if {[$block findNet [$instance getName]] ne "NULL"} {
-        $instance rename [$instance getName]_buffer
-    }
-}
 write_verilog $::env(SCAN_BUILD)/chest.v
 
 proc is_buffer {instance} {
