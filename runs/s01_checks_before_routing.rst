@@ -1,6 +1,6 @@
-##########################################
+#############################################
 Run record S1: sign-off checks before routing
-##########################################
+#############################################
 
 The sign-off checks that need no routed layout were run on a placement of
 the current flow (variant ``verify``, commit c428ccd, the same settings and
@@ -26,7 +26,7 @@ crossings    pass, 10 of 10             shift mode only shifts chains, not searc
 size         pass, 2 of 2               64,738 synthesized cells
 equiv        pass, 6 of 6               compared with ``scan_en`` = 0
 rtl          pass, 7 of 7               2 of 18,907 points rest on 20,000 random cycles
-gatesim      pass, 22 of 22             eleven runs on both netlists
+gatesim      pass, 22 of 22             eleven runs, both netlists, four starts each
 ===========  =========================  ==============================================
 
 The two points that rest on random cycles are bits 207 and 208 of the
