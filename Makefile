@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final ci-place ci check-function model-test reset-xcheck cases picture
+.PHONY: synth floorplan place cts grt route final ci-place ci check-function model-test reset-xcheck cases picture own-checks signoff
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -125,3 +125,24 @@ picture: $(RESULTS)/3_place.odb
 # -----------------------------------------------------------------------------
 
 ci: check-function ci-place
+
+# -----------------------------------------------------------------------------
+# Sign-off: the command on the final database, and the project's own checks
+# of the targets that the command does not measure
+# -----------------------------------------------------------------------------
+
+FINAL := $(RESULTS)/6_final.odb
+
+own-checks: reset-xcheck
+	openroad -python -exit -no_splash scripts/check_floorplan.py -- \
+	    --database $(FINAL) --config flow/config.mk --outline $(FLOORPLAN)/outline.mk
+	scripts/scan_shift.sh $(FINAL)
+	openroad -python -exit -no_splash scripts/fanout_check.py -- --database $(FINAL)
+	DATABASE=$(FINAL) SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl
+	openroad -python -exit -no_splash scripts/vt_share.py -- --database $(FINAL)
+
+# Both parts run, whatever the first one gives, and both must pass
+signoff: final
+	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
+	signoff run signoff/chest.toml -j $(THREADS) --out build/signoff/chest; verdict=$$?; \
+	test $$own -eq 0 -a $$verdict -eq 0

@@ -90,3 +90,44 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
 # Hold inside the block reads some picoseconds worse in flat timing than
 # alone, so every hold repair aims 10 ps past zero.
 export HOLD_SLACK_MARGIN = 10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# clock_tree.tcl moves the clock gates and takes the SRAM clock pins off the
+# tree; clock_tree_repair.tcl joins them to the register tree, reads the
+# constraints again for the built tree and repairs at both corners. SDC_FILE
+# is unset in that stage, so the constraints go under a name of their own.
+export CHEST_FLOW_DIR         = $(FLOW_DIR)
+export CHEST_SDC_FILE         = $(PROJECT_ROOT)/constraints/func.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# SLVT share after the tree: the specification's 32% less two points for the
+# repairs at global route. A cell leaves SLVT only with 100 ps of slack.
+export SLVT_SHARE_TARGET  = 30
+export VT_RECOVERY_MARGIN = 100
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+
+# ASAP7's technology LEF has no antenna rules: antenna.tcl checks that and
+# repairs only where rules exist.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(FLOW_DIR)/antenna.tcl
+export POST_FILLCELL_TCL            = $(FLOW_DIR)/fill.tcl
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

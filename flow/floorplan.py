@@ -138,6 +138,13 @@ def main():
     def place(instance, x, y, quarter):
         width_m, height_m = size_of(instance)
         x_low, y_low, x_high, y_high = quarter
+
+        # The SRAM pins sit 0.060 um above the macro's lower edge on M4, so a
+        # lower edge on a multiple of the M4 pitch puts every pin on a track.
+        # Pins off the tracks leave the detailed router no access (DRT-0255).
+        y = math.floor(y / TRACK + 1e-9) * TRACK
+        if y < y_low:
+            y += TRACK
         if not (x_low <= x and x + width_m <= x_high and y_low <= y and y + height_m <= y_high):
             sys.exit(f"{instance.getName()} at ({x:.3f}, {y:.3f}) does not fit its quarter")
         placements.append((instance.getName(), x, y, "R0"))
