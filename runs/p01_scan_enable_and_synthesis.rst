@@ -1,6 +1,6 @@
-############################################################
+##########################################################
 Run record P1 to P7: scan enable tree and synthesis script
-############################################################
+##########################################################
 
 These runs took the first full netlist at NUM_TAPS = 8 through placement on
 the L floorplan (W 189.0 um, H 183.6 um, 54% of the L area). Slack is setup

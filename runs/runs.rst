@@ -1,12 +1,13 @@
-#############
+#########
 Run table
-#############
+#########
 
 Every run that decided something is listed below, in order. Slack is setup
 at SS and hold at FF, in ps, read by ``scripts/timing_classes.tcl`` on the
-placed database with ideal clocks and placement parasitics. Area is the
-flow's design area of cells and macros. Overflow and DRC counts need
-routing, which no run has reached yet.
+placed database with ideal clocks and placement parasitics, and for a
+routed run by the sign-off command on extracted parasitics (worst hold of
+any corner). Area is the flow's design area of cells and macros. Overflow
+is global route's, and the DRC count is the detailed router's.
 
 =====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
 Run    Commit    Stage reached          WNS (ps)   TNS (ps)     Hold      Overflow    DRC    Area (um2)   Record
@@ -21,6 +22,7 @@ P7     5838396   placement, 8 taps      +0.7       0            -0.3      not ro
 P8     226dd34   placement, 6 taps      -106.5     -166.7       -0.3      not routed  n/a    12,475       p08_six_taps.rst
 P9     ff22167   placement, 6 taps      -80.8      -252.9       -0.3      not routed  n/a    12,304       p08_six_taps.rst
 P10    6130bf9   placement, 6 taps      -3.7       -6.2         -0.3      not routed  n/a    12,344       p08_six_taps.rst
+R1     2c945dd   GDS, trial outline     -62.9      -264.1       -14.6     0           0      12,788       r1_first_route.rst, s02_signoff_on_r1.rst
 =====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
