@@ -12,8 +12,10 @@ outline.
 
 ![Placed layout, run P10](runs/p10_place.png)
 
-The design is not signed off. It has been taken through placement (run P10),
-and the clock tree, routing and the full sign-off run are still to come.
+The design is not signed off. A trial route to GDS (run R1) met the
+sign-off layout checks and DRC and LVS, and missed setup by 62.9 ps and hold
+by 14.6 ps after extraction. The RTL is not frozen, so the outline still
+follows each synthesis.
 
 ## Targets and results
 
@@ -22,30 +24,35 @@ listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | -3.7 ps WNS, -6.2 ps TNS at placement, ideal clocks | P10, 6130bf9 |
-| Hold at FF | slack >= 0 | -0.3 ps at placement, before hold repair | P10, 6130bf9 |
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | -3.7 ps WNS at placement, ideal clocks; -62.9 ps routed and extracted | P10, 6130bf9; R1, 2c945dd |
+| Hold at SS and FF | slack >= 0 | -14.6 ps at SS, -10.4 ps at FF, routed and extracted (scan inputs) | R1, 2c945dd |
 | Estimate latency | fixed, at most 32 cycles | 24 in every run with estimates | bench, 6130bf9 |
 | Symbol spacing | at most 1,300 cycles | 1,272 | bench `workload`, 6130bf9 |
 | Size | about 50,000 cells | 64,743 synthesized, with the macros | P10, 6130bf9 |
 | Interpolator and window | about 26,000 cells | 24,719 | P9, ff22167 |
 | Utilization at the start | 54% of the L area | 54.0% at floorplan, 53.8% placed | P10, 6130bf9 |
 | Outline | L, upper-right quarter removed | W 180.576 um, H 174.960 um | P10, 6130bf9 |
-| SLVT share | at most 32% | 34.9% at placement (open) | P10, 6130bf9 |
-| Fanout after routing | at most 24 sinks | not measured (not routed) | |
-| Stage use after routing | at least 60% of the period | not measured (not routed) | |
+| SLVT share | at most 32% | 34.9% at placement; 28.8% routed, after recovery | P10, 6130bf9; R1, 2c945dd |
+| Fanout | at most 24 sinks after routing | 11 at placement (`scripts/fanout_check.py`) | P10, 6130bf9 |
+| Stage use | at least 60% of the period after routing | rotator stage 2 at 55.2% at placement (open) | P10, 6130bf9 |
 | Static IR drop | within 3% | not analysed | |
+| Routing, DRC, LVS | clean | overflow 0, 0 router violations, DRC and LVS pass | R1, S2 |
 | Bench, coverage, mutants | sign-off bars | 11 runs pass; coverage passes; mutants 29 of 30 and 16 of 20 | `signoff --only`, 6130bf9 |
-| Sign-off | SIGNOFF PASS | not run | |
+| Equivalence, crossings, gate simulation | sign-off checks | pass on a placed netlist | S1, c428ccd |
+| Sign-off | SIGNOFF PASS | not reached (S2: FAIL on slack, slew, parasitics, power) | S2 |
 
 ## What is closed and what is open
 
 The RTL, the bit-exact reference model, the self-checking testbench with
-eleven runs, the constraints for both modes and the flow through placement
-are in place. Bench, coverage and mutants pass the sign-off bars, the
-four-state reset simulation passes, and the early sign-off run passes on the
-placed database. Open items stand in `signoff/pending`: the SLVT share, the
-size against the plan, and every figure that needs a routed database. The
-RTL is not frozen yet, so the outline still follows each synthesis.
+eleven runs, the constraints for both modes and the flow to GDS are in
+place. Bench, coverage and mutants pass the sign-off bars, the four-state
+reset simulation passes, the early sign-off run passes on the placed
+database, and equivalence, crossings and gate-level simulation pass on a
+placed netlist. Open items stand in `signoff/pending`: timing after
+routing, the size against the plan, stage use, and the figures of a full
+sign-off run. `make signoff` rebuilds every result to GDS and runs the
+command and the project's own checks (floorplan, scan shift through every
+chain, fanout, stage use, threshold mix, four-state reset).
 
 ## Tools
 
