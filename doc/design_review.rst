@@ -80,7 +80,8 @@ run P9. A check that has not been run yet is marked as such.
      - TREADY is a register driven from the reset synchronizer and the applied
        enable.
      - ``dsp_reset``, crossing check
-     - ``dsp_reset`` pass (bench, eleven runs), crossing check not run
+     - ``dsp_reset`` pass (bench, eleven runs), crossing check pass on a
+       placed netlist (run S1)
    * - R7
      - A reset at beat 600 of a DMRS symbol flushes beats in flight, and the
        stream resumes mid-symbol with no defined window, phase or buffer.
