@@ -135,7 +135,7 @@ FINAL := $(RESULTS)/6_final.odb
 
 own-checks: reset-xcheck
 	openroad -python -exit -no_splash scripts/check_floorplan.py -- \
-	    --database $(FINAL) --config flow/config.mk --outline $(FLOORPLAN)/outline.mk
+	    --database $(FINAL) --config flow/config.mk --outline $(FLOORPLAN)/outline.mk --final
 	scripts/scan_shift.sh $(FINAL)
 	openroad -python -exit -no_splash scripts/fanout_check.py -- --database $(FINAL)
 	DATABASE=$(FINAL) SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="a routed database: report utilization without judging it")
     arguments = parser.parse_args([a for a in sys.argv[1:] if a != "--"])
 
     for path in (arguments.database, arguments.config, arguments.outline):
@@ -103,11 +105,19 @@ def main():
     for instance in instances:
         if not instance.isPlaced():
             fail(f"{instance.getName()} is not placed")
+    # Fill and decap cells fill the rows after routing and use no area
+    logic = [i for i in instances
+             if not i.getMaster().getName().startswith(("FILLER", "DECAP"))]
     used = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight())
-               for i in instances)
+               for i in logic)
     utilization = 100 * used / core_area
     print(f"utilization {utilization:.1f}%")
-    if abs(utilization - UTILIZATION) > UTILIZATION_BAND:
+
+    # The specification's 54% is the starting utilization: the tree, repair
+    # and hold buffers add to it after placement.
+    if arguments.final:
+        print("utilization not judged: the target is the starting utilization")
+    elif abs(utilization - UTILIZATION) > UTILIZATION_BAND:
         fail(f"utilization {utilization:.1f}% outside {UTILIZATION} +- {UTILIZATION_BAND}%")
 
     # -------------------------------------------------------------------------

@@ -4,8 +4,9 @@
 # ============================================================================
 
 # Usage: openroad -python -exit scripts/vt_share.py -- --database x.odb
-# Fails when SLVT cells are more than the specification's 32% of all
-# standard cells (taps and fill included, macros left out).
+# Fails when SLVT cells are more than the specification's 32% of the
+# standard cells. Fill, decap and tap cells carry no logic and are left out,
+# as are the macros.
 
 import argparse
 import re
@@ -30,7 +31,7 @@ def main():
     counts = Counter()
     for instance in block.getInsts():
         master = instance.getMaster()
-        if master.isBlock():
+        if master.isBlock() or master.getName().startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         match = FLAVOUR.search(master.getName())
         if not match:

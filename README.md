@@ -10,11 +10,12 @@ the ASAP7 kit at 1.125 GHz (889 ps) on `dsp_clk`, with an APB register file
 on the asynchronous 100 MHz `apb_clk`, five SRAM macros and an L-shaped
 outline.
 
-![Placed layout, run P10](runs/p10_place.png)
+![Routed layout, run F1](runs/f1_final.png)
 
-The design is not signed off. A trial route to GDS (run R1) met the
-sign-off layout checks and DRC and LVS, and missed setup by 62.9 ps and hold
-by 14.6 ps after extraction. The RTL is not frozen, so the outline still
+The design is not signed off. The first full sign-off run (S3, on the
+routed run F1) passed 25 checks, DRC and LVS among them, and failed setup
+by 354 ps in the TRS correlator, the slew limit on the same nets, and the
+VSS drop by 0.41 points. The RTL is not frozen, so the outline still
 follows each synthesis.
 
 ## Targets and results
@@ -24,35 +25,34 @@ listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | -3.7 ps WNS at placement, ideal clocks; -62.9 ps routed and extracted | P10, 6130bf9; R1, 2c945dd |
-| Hold at SS and FF | slack >= 0 | -14.6 ps at SS, -10.4 ps at FF, routed and extracted (scan inputs) | R1, 2c945dd |
-| Estimate latency | fixed, at most 32 cycles | 24 in every run with estimates | bench, 6130bf9 |
-| Symbol spacing | at most 1,300 cycles | 1,272 | bench `workload`, 6130bf9 |
-| Size | about 50,000 cells | 64,743 synthesized, with the macros | P10, 6130bf9 |
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | -354.3 ps, 40 endpoints (correlator), routed and extracted | S3 on F1, 2c945dd |
+| Hold at every corner | slack >= 0 | +2.7 ps | S3 on F1, 2c945dd |
+| Estimate latency | fixed, at most 32 cycles | 24 in every run with estimates | S3, 2c945dd |
+| Symbol spacing | at most 1,300 cycles | 1,272 | S3, 2c945dd |
+| Size | about 50,000 cells | 64,738 synthesized, with the macros | S3, 2c945dd |
 | Interpolator and window | about 26,000 cells | 24,719 | P9, ff22167 |
-| Utilization at the start | 54% of the L area | 54.0% at floorplan, 53.8% placed | P10, 6130bf9 |
-| Outline | L, upper-right quarter removed | W 180.576 um, H 174.960 um | P10, 6130bf9 |
-| SLVT share | at most 32% | 34.9% at placement; 28.8% routed, after recovery | P10, 6130bf9; R1, 2c945dd |
-| Fanout | at most 24 sinks after routing | 11 at placement (`scripts/fanout_check.py`) | P10, 6130bf9 |
-| Stage use | at least 60% of the period after routing | rotator stage 2 at 55.2% at placement (open) | P10, 6130bf9 |
-| Static IR drop | within 3% | not analysed | |
-| Routing, DRC, LVS | clean | overflow 0, 0 router violations, DRC and LVS pass | R1, S2 |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; coverage passes; mutants 29 of 30 and 16 of 20 | `signoff --only`, 6130bf9 |
-| Equivalence, crossings, gate simulation | sign-off checks | pass on a placed netlist | S1, c428ccd |
-| Sign-off | SIGNOFF PASS | not reached (S2: FAIL on slack, slew, parasitics, power) | S2 |
+| Utilization at the start | 54% of the L area | 53.8% placed (55.8% after routing) | F1, 2c945dd |
+| Outline | L, upper-right quarter removed | W 180.576 um, H 174.960 um | F1, 2c945dd |
+| SLVT share | at most 32% | 28.8% | F1, 2c945dd |
+| Register fanout | at most 24 sinks after routing | 11 | F1, 2c945dd |
+| Stage use | at least 60% of the period after routing | shortest stage 61.5% (rotator) | F1, 2c945dd |
+| Static IR drop | within 3% per rail | 2.40% VDD, 3.41% VSS (open) | S3, 2c945dd |
+| Clock | | latency 288.6 ps, skew 85.8 ps, port-register skew 38.8 ps | S3, 2c945dd |
+| Routing, DRC, LVS | clean | overflow 0, 0 router violations, DRC and LVS pass | F1, S3 |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; coverage passes; mutants 29 of 30 and 16 of 20 | S3, 2c945dd |
+| Sign-off | SIGNOFF PASS | FAIL: slack, electrical, ir (listed in `signoff/pending`) | S3, 2c945dd |
 
 ## What is closed and what is open
 
 The RTL, the bit-exact reference model, the self-checking testbench with
 eleven runs, the constraints for both modes and the flow to GDS are in
-place. Bench, coverage and mutants pass the sign-off bars, the four-state
-reset simulation passes, the early sign-off run passes on the placed
-database, and equivalence, crossings and gate-level simulation pass on a
-placed netlist. Open items stand in `signoff/pending`: timing after
-routing, the size against the plan, stage use, and the figures of a full
-sign-off run. `make signoff` rebuilds every result to GDS and runs the
-command and the project's own checks (floorplan, scan shift through every
-chain, fanout, stage use, threshold mix, four-state reset).
+place. In the full sign-off run every check of function, logic, layout and
+decks passes, and the project's own checks pass on the routed database:
+floorplan, scan shift through all eight chains, register fanout, stage
+use, threshold mix and the four-state reset simulation. Open items stand in
+`signoff/pending`: setup and slew in the correlator's product pair, the VSS
+drop at a TRS SRAM, and the size against the plan. `make signoff` rebuilds
+every result to GDS and runs the command and the project's own checks.
 
 ## Tools
 
@@ -77,7 +77,7 @@ It runs the model's unit tests, regenerates the cases and compares them with
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It takes about 15 minutes on 8 threads (`THREADS=8`).
+It took 12 minutes 50 seconds on 6 threads on a clean checkout.
 
 ## Repository
 
