@@ -39,5 +39,23 @@ specification's 32%, which a threshold recovery step after the clock tree
 has to bring down. Hold at FF read -0.3 ps before any hold repair.
 
 The cell count of P7 was 75,155 against the planned 50,000, of which the
-window and interpolator were 33,037 (plan 26,000). Six taps come nearest
-both plans, so NUM_TAPS was set to 6 for the next runs (record P8).
+window and interpolator were 33,037 (plan 26,000). The units' counts from
+that synthesis are below, each with its csa_sum instances and clock gates.
+
+==================  ========  ==============================
+Unit                Cells     Plan
+==================  ========  ==============================
+wiener_interp       25,133    26,000 with pilot_window
+pilot_window        7,904
+track_loop          13,220    7,500 with trs_correlator
+trs_correlator      6,403
+rotator             9,682     8,000
+apb_regs            4,630     8,500 with the units below
+gold_gen            4,128
+dmrs_buffer         2,073
+pilot_ls            1,204
+re_input            693
+==================  ========  ==============================
+
+Six taps come nearest both plans, so NUM_TAPS was set to 6 for the next
+runs (record P8).
