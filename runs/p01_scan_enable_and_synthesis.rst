@@ -50,7 +50,7 @@ pilot_window        7,904
 track_loop          13,220    7,500 with trs_correlator
 trs_correlator      6,403
 rotator             9,682     8,000
-apb_regs            4,630     8,500 with the units below
+apb_regs            ~4,630    8,500 with the units below
 gold_gen            4,128
 dmrs_buffer         2,073
 pilot_ls            1,204
