@@ -64,3 +64,10 @@ The picture of P10 shows the upper-left quarter, which holds the tracking
 units and the register file, more densely filled than the lower half, where
 the region around the interpolator has gaps. Density was not analysed
 further at this stage.
+
+The floorplan check (``scripts/check_floorplan.py``) passes on P10. It was
+seen to fail on a copy of an earlier placed database in which
+``u_kernel_ram`` had been moved into the lower-left quarter in orientation
+MY: it reported four failures (outside its quarter, wrong orientation, a
+row in its keep-out, and 5,555 cells in its keep-out). The copy is not
+kept.
