@@ -19,6 +19,7 @@ MIN_HEIGHT  = 173.0     # each half holds the 84 um kernel SRAM with its keep-ou
 MARGIN      = 1.08      # die edge to core edge, four rows
 KEEP_OUT    = 1.08      # rows stop this far from every macro
 PIN_ROOM    = 5.4       # free core beside each macro's pin edge, for hold buffers
+TRS_CHANNEL = 16.2      # between the TRS SRAMs, whose pin edges face each other
 SITE_WIDTH  = 0.054
 ROW_HEIGHT  = 0.27
 TRACK       = 0.048     # M4 and M5 pitch
@@ -28,12 +29,12 @@ TRACK_START = 0.012
 # sized for the scan netlist.
 SCAN_TWIN = re.compile(r"^DFF([HL])QN(x[0-9])_ASAP7_75t_(L|R|SL)$")
 
-# Units that feed neither the interpolator nor the rotator go to the upper-left
-# quarter, as in the architecture's floorplan table. The corner units sit at
-# the inner corner, by the RE pins.
+# Units that feed neither the interpolator nor the rotator take the whole
+# upper-left quarter, as in the architecture's floorplan table. The input
+# stage, Gold generator and LS stay free, and the placer draws them to the
+# RE pins at the inner corner.
 UPPER_LEFT_UNITS = ["u_trs_correlator", "u_track_loop", "u_apb_regs",
                     "u_apb_reset_sync", "u_apb_reset_sync_dsp"]
-CORNER_UNITS     = ["u_re_input", "u_gold_gen", "u_pilot_ls"]
 
 
 def snap_up(value, step):
@@ -135,7 +136,7 @@ def main():
 
     placements = []
 
-    def place(instance, x, y, quarter):
+    def place(instance, x, y, quarter, orientation="R0"):
         width_m, height_m = size_of(instance)
         x_low, y_low, x_high, y_high = quarter
 
@@ -147,7 +148,7 @@ def main():
             y += TRACK
         if not (x_low <= x and x + width_m <= x_high and y_low <= y and y + height_m <= y_high):
             sys.exit(f"{instance.getName()} at ({x:.3f}, {y:.3f}) does not fit its quarter")
-        placements.append((instance.getName(), x, y, "R0"))
+        placements.append((instance.getName(), x, y, orientation))
         return x, y, x + width_m, y + height_m
 
     lower_right = (half_width, low, right, notch_y)
@@ -173,13 +174,16 @@ def main():
         sys.exit("no room at the kernel SRAM's pins")
 
     # TRS SRAMs hang side by side from the top edge of the upper-left
-    # quarter, the second flush with the notch's vertical edge.
+    # quarter, the second flush with the notch's vertical edge. The first is
+    # mirrored, so that both pin edges face one channel and the correlator's
+    # read data meets there: with both pin edges west, its cells lay on both
+    # sides of the first SRAM and its nets ran round it (run F1).
     trs0 = find_macro("u_trs_ram0", "fakeram_256x64")
     trs1 = find_macro("u_trs_ram1", "fakeram_256x64")
     trs_width, trs_height = size_of(trs1)
     trs1_x = notch_x - trs_width
-    trs0_x = trs1_x - PIN_ROOM - trs_width
-    place(trs0, trs0_x, top - trs_height, upper_left)
+    trs0_x = trs1_x - TRS_CHANNEL - trs_width
+    place(trs0, trs0_x, top - trs_height, upper_left, "MY")
     place(trs1, trs1_x, top - trs_height, upper_left)
 
     placed = {name for name, _, _, _ in placements}
@@ -252,27 +256,17 @@ def main():
     # The global placer keeps a region as a fence that no other cell may
     # enter, and takes only its bounding rectangle. The guide is therefore one
     # rectangle, and the flow removes it after global placement.
-    for unit in UPPER_LEFT_UNITS + CORNER_UNITS:
+    for unit in UPPER_LEFT_UNITS:
         if unit not in unit_area:
             sys.exit(f"no instance of unit {unit}")
 
-    # The upper-left units take the top of the upper-left quarter with the TRS
-    # SRAMs, sized so that both sides of the fence start at the same density.
-    # The band below it, at the inner corner, is left to the input stage, Gold
-    # generator and LS and to the overflow of the lower half.
-    band_width = notch_x - low
-    trs_area = 2 * trs_width * trs_height
-    upper_left_area = sum(unit_area[unit] for unit in UPPER_LEFT_UNITS)
-    corner_area = sum(unit_area[unit] for unit in CORNER_UNITS)
-    free_core = core_area(width, height) - macro_area
-    fence_area = upper_left_area / cell_area * free_core + trs_area
-    band_top = snap_up(top - fence_area / band_width, ROW_HEIGHT)
-    band_top = max(band_top, snap_up(notch_y + corner_area / UTILIZATION / band_width,
-                                     ROW_HEIGHT))
-    band_top = min(band_top, snap_up(top - trs_height - KEEP_OUT - PIN_ROOM, ROW_HEIGHT))
-
+    # The guide is the upper-left quarter with the TRS SRAMs. With a band at
+    # the inner corner for the input stage, Gold generator and LS as well,
+    # the quarter was placed at 56.5% and the lower half at 36.7% (run F1).
+    # Without it both parts start near the same density.
+    band_bottom = snap_up(half_height, ROW_HEIGHT)
     regions = [("upper_left", UPPER_LEFT_UNITS, ["u_trs_ram0", "u_trs_ram1"],
-                (low, band_top, notch_x, top))]
+                (low, band_bottom, notch_x, top))]
 
     # -------------------------------------------------------------------------
     # Output

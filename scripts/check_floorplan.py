@@ -21,13 +21,17 @@ import odb
 UTILIZATION      = 54.0
 UTILIZATION_BAND = 4.0
 
+# The lower half and the upper-left quarter near the same density: cells over
+# the core that macros leave free, in points
+DENSITY_BAND = 10.0
+
 # Macros: the quarter of the bounding box that holds each, and its
-# orientation (R0 puts the pins on the west edge)
+# orientation (R0 puts the pins on the west edge, MY on the east edge)
 MACROS = {
     "u_dmrs_ram0":  ("lower_right", "R0"),
     "u_dmrs_ram1":  ("lower_right", "R0"),
     "u_kernel_ram": ("lower_right", "R0"),
-    "u_trs_ram0":   ("upper_left", "R0"),
+    "u_trs_ram0":   ("upper_left", "MY"),
     "u_trs_ram1":   ("upper_left", "R0"),
 }
 PIN_ROOM = 5.0          # free core beside each macro's pin edge
@@ -59,6 +63,14 @@ def polygon_area(points):
     for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
         total += x1 * y2 - x2 * y1
     return abs(total) / 2
+
+
+def inside(points, x, y):
+    crossings = 0
+    for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]):
+        if (y1 > y) != (y2 > y) and x < x1 + (y - y1) * (x2 - x1) / (y2 - y1):
+            crossings += 1
+    return crossings % 2 == 1
 
 
 def overlaps(a, b):
@@ -120,6 +132,36 @@ def main():
     elif abs(utilization - UTILIZATION) > UTILIZATION_BAND:
         fail(f"utilization {utilization:.1f}% outside {UTILIZATION} +- {UTILIZATION_BAND}%")
 
+    # Density of the lower half and of the upper-left quarter
+    core_low_y = min(y for _, y in core_points)
+    core_top_y = max(y for _, y in core_points)
+    core_left_x = min(x for x, _ in core_points)
+    core_right_x = max(x for x, _ in core_points)
+    notch_x = min(x for x, y in core_points if y == core_top_y and x > core_left_x)
+    parts = {
+        "lower half": (core_left_x, core_low_y, core_right_x, half_height),
+        "upper-left quarter": (core_left_x, half_height, notch_x, core_top_y),
+    }
+    density = {}
+    for part, (x_low, y_low, x_high, y_high) in parts.items():
+        free = (x_high - x_low) * (y_high - y_low)
+        taken = 0.0
+        for instance in logic:
+            box = box_um(instance.getBBox())
+            area = (box[2] - box[0]) * (box[3] - box[1])
+            centre_y = (box[1] + box[3]) / 2
+            if not y_low <= centre_y < y_high:
+                continue
+            if instance.getMaster().isBlock():
+                free -= area
+            else:
+                taken += area
+        density[part] = 100 * taken / free
+        print(f"density of the {part}: {density[part]:.1f}%")
+    spread = abs(density["lower half"] - density["upper-left quarter"])
+    if spread > DENSITY_BAND:
+        fail(f"densities differ by {spread:.1f} points, more than {DENSITY_BAND}")
+
     # -------------------------------------------------------------------------
     # Macros
     # -------------------------------------------------------------------------
@@ -169,11 +211,15 @@ def main():
         if intruders:
             fail(f"{name}: {len(intruders)} cells in its keep-out, such as {intruders[0]}")
 
-        # Room at the pins on the west edge, inside the core
-        room = (box[0] - PIN_ROOM, box[1], box[0], box[3])
+        # Room at the pins, inside the core
+        if orientation == "MY":
+            room = (box[2], box[1], box[2] + PIN_ROOM, box[3])
+        else:
+            room = (box[0] - PIN_ROOM, box[1], box[0], box[3])
         others = [other for other, other_box in macro_boxes.items()
                   if other != name and overlaps(room, other_box)]
-        if others or room[0] < min(x for x, _ in core_points) - 1e-6:
+        centre_y = (room[1] + room[3]) / 2
+        if others or not all(inside(core_points, x, centre_y) for x in (room[0], room[2])):
             fail(f"{name}: no room at its pins")
 
     # -------------------------------------------------------------------------
