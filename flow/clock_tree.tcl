@@ -1,6 +1,6 @@
 # =============================================================================
 # clock_tree.tcl
-# Before the clock tree: wire estimate, gates, SRAM clocks
+# Before the clock tree: wire estimate, trunk, gates, SRAM clocks
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -9,6 +9,49 @@ set block [ord::get_db_block]
 # The platform estimates clock wires at 51 ohm/um. The tree routes on M4 and
 # above, and M5's 19 ohm/um gives the tree builder shorter insertion delay.
 set_wire_rc -clock -layer M5
+
+# dsp_clk trunk
+# The clock enters on the left edge and runs as a chain of tree buffers to
+# the centre of the L's area, (5 W / 12, 5 H / 12), where the tree builder
+# takes over with every former load of the port.
+set trunk_spacing 40.0
+set units [$block getDefUnits]
+set die [$block getDieArea]
+set centre_x [expr {round(5.0 * [$die dx] / 12)}]
+set centre_y [expr {round(5.0 * [$die dy] / 12)}]
+set port [$block findBTerm dsp_clk]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set distance [expr {hypot($centre_x - $pin_x, $centre_y - $pin_y) / $units}]
+set stages [expr {max(1, int(ceil($distance / $trunk_spacing)))}]
+set trunk_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set port_net [$port getNet]
+set loads {}
+foreach iterm [$port_net getITerms] {
+    lappend loads $iterm
+}
+set driven_net $port_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $trunk_master "dsp_clk_trunk_$stage"]
+    set trunk_net [odb::dbNet_create $block "dsp_clk_trunk_${stage}_net"]
+    $trunk_net setSigType CLOCK
+    [$buffer findITerm A] connect $driven_net
+    [$buffer findITerm Y] connect $trunk_net
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {round($pin_x + $fraction * ($centre_x - $pin_x)) - [$trunk_master getWidth] / 2}]
+    set y [expr {round($pin_y + $fraction * ($centre_y - $pin_y)) - [$trunk_master getHeight] / 2}]
+    $buffer setLocation [expr {max($x, [[$block getCoreArea] xMin])}] $y
+    $buffer setPlacementStatus PLACED
+    set driven_net $trunk_net
+}
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven_net
+}
+puts [format "dsp_clk trunk: %d buffers over %.1f um to (%.1f, %.1f), %d loads moved to %s" \
+          $stages $distance [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] \
+          [llength $loads] [$driven_net getName]]
 
 # Clock gates to the centre of their registers
 # A centre inside a macro or outside the core leaves the gate where the
