@@ -23,40 +23,81 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final ci-place ci check-function model-test reset-xcheck cases picture own-checks signoff
+.PHONY: synth floorplan place cts grt route final ci-place ci check-function model-test reset-xcheck cases picture own-checks signoff FORCE
 
 # -----------------------------------------------------------------------------
 # Flow
 # -----------------------------------------------------------------------------
 
-synth:
+# A stage runs again when the content of its inputs changes, not their dates,
+# so that a fresh checkout keeps the results in build/. Each stamp holds the
+# checksums of a stage's inputs and is rewritten only when they differ. The
+# stages run unconditionally inside the flow (do-*), and each stage's result
+# is the next one's input by date.
+STAMPS := $(WORK)/stamps/$(VARIANT)
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+
+FORCE:
+
+# Inputs of each stage after synthesis
+INPUTS_outline   := flow/floorplan.py
+INPUTS_floorplan := flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+INPUTS_place     := flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+INPUTS_cts       := flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/vt_recovery.tcl flow/stage_report.tcl
+INPUTS_grt       := flow/global_route.tcl flow/global_route_report.tcl
+INPUTS_route     := flow/antenna.tcl flow/fill.tcl
+INPUTS_final     := flow/final_report.tcl flow/final_timing.tcl
+
+define update_stamp
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
+endef
+
+# Synthesis also reads the flow's design and synthesis settings
+$(STAMPS)/synth.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(DONT_USE)'; sed -n '/^# Design$$/,/^# Floorplan$$/p' flow/config.mk; sha1sum $(RTL_FILES) constraints/func.sdc; } > $@.new
+	@$(update_stamp)
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha1sum $(INPUTS_$*) > $@.new
+	@$(update_stamp)
+
+# The flow's own synthesis target goes by dates, so its results are removed
+# first.
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
 	$(ORFS) synth
 
-$(FLOORPLAN)/outline.mk: $(RESULTS)/1_synth.odb flow/floorplan.py
+$(FLOORPLAN)/outline.mk: $(RESULTS)/1_synth.odb $(STAMPS)/outline.sum
 	mkdir -p $(FLOORPLAN)
 	openroad -python -exit -no_splash flow/floorplan.py -- \
 	    --database $(RESULTS)/1_synth.odb --output $(FLOORPLAN) \
 	    > $(FLOORPLAN)/floorplan.log 2>&1 || { cat $(FLOORPLAN)/floorplan.log; exit 1; }
 	cat $(FLOORPLAN)/floorplan.log
 
-$(RESULTS)/2_floorplan.odb: $(FLOORPLAN)/outline.mk flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+$(RESULTS)/2_floorplan.odb: $(FLOORPLAN)/outline.mk $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sum
 	$(ORFS) do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/vt_recovery.tcl flow/stage_report.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sum
 	$(ORFS) do-cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/global_route.tcl flow/global_route_report.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/antenna.tcl flow/fill.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_report.tcl flow/final_timing.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(ORFS) do-gds
+
+synth:
+	$(MAKE) --no-print-directory $(RESULTS)/1_synth.odb
 
 floorplan: synth
 	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.odb
