@@ -3,9 +3,11 @@
 # Placed setup and hold slack, failing endpoints by unit
 # ============================================================================
 
-# Usage: DATABASE=x.odb openroad -no_init -exit scripts/timing_classes.tcl
-# Ideal clocks and placement parasitics, slow corner for setup and fast for
-# hold, with scan_en left free as in the flow.
+# Usage: DATABASE=x.odb [SPEF=x.spef] openroad -no_init -exit scripts/timing_classes.tcl
+# Slow corner for setup and fast for hold. Without SPEF: ideal clocks and
+# placement parasitics, with scan_en left free as in the flow. With SPEF:
+# the built tree and extracted parasitics, with scan_en held at 0 as in the
+# functional sign-off mode.
 
 set library_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
@@ -31,11 +33,20 @@ foreach macro {fakeram_256x64 fakeram_256x128} {
 
 # Design and constraints
 read_db $::env(DATABASE)
-set ::env(SCAN_EN_FREE) 1
-set ::clock_tree_built 0
-read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  unset -nocomplain ::env(SCAN_EN_FREE)
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+} else {
+  set ::env(SCAN_EN_FREE) 1
+  set ::clock_tree_built 0
+  read_sdc constraints/func.sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Worst slack by group
 foreach corner {slow fast} {
@@ -62,37 +73,53 @@ proc unit_of {pin} {
   return $unit
 }
 
-# Setup endpoints grouped by start and end unit: worst slack, and the count
-# and total of the failing ones
-set classes [dict create]
-set count 0
-foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack] {
-  # The pins run from the endpoint back to the clock port with ideal clocks
+# Launching pin of a path: the register clock pin or input port after the
+# clock network
+proc path_start {path_end} {
   set pins [[$path_end path] pins]
-  set start [lindex $pins end]
-  if {[get_full_name $start] in {dsp_clk apb_clk}} {
-    set start [lindex $pins end-1]
+  for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+    set pin [lindex $pins $index]
+    if {[get_property $pin is_register_clock]} {
+      return $pin
+    }
+    if {[get_property $pin is_port] && [get_full_name $pin] ni {dsp_clk apb_clk}} {
+      return $pin
+    }
   }
-  set key "[unit_of $start] -> [unit_of [$path_end pin]]"
-  set slack [expr {1e12 * [$path_end slack]}]
-  set failing [expr {$slack < 0}]
-  incr count $failing
-  if {![dict exists $classes $key]} {
-    dict set classes $key [list 0 0.0 1e9]
-  }
-  lassign [dict get $classes $key] endpoints total worst
-  dict set classes $key [list [expr {$endpoints + $failing}] [expr {$total + min($slack, 0.0)}] \
-                              [expr {min($worst, $slack)}]]
+  return [lindex $pins end]
 }
 
-set total 0.0
-foreach {key value} $classes {
-  set total [expr {$total + [lindex $value 1]}]
+# Endpoints grouped by start and end unit: worst slack, and the count and
+# total of the failing ones
+proc report_classes {check corner} {
+  set classes [dict create]
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 1e9 -sort_by_slack] {
+    set key "[unit_of [path_start $path_end]] -> [unit_of [$path_end pin]]"
+    set slack [expr {1e12 * [$path_end slack]}]
+    set failing [expr {$slack < 0}]
+    incr count $failing
+    if {![dict exists $classes $key]} {
+      dict set classes $key [list 0 0.0 1e9]
+    }
+    lassign [dict get $classes $key] endpoints total worst
+    dict set classes $key [list [expr {$endpoints + $failing}] [expr {$total + min($slack, 0.0)}] \
+                                [expr {min($worst, $slack)}]]
+  }
+
+  set total 0.0
+  foreach {key value} $classes {
+    set total [expr {$total + [lindex $value 1]}]
+  }
+  set name [expr {$check eq "max" ? "setup" : "hold"}]
+  puts "violating endpoints ($corner, $name): $count, tns [format %.1f $total]"
+  foreach item [lsort -real -index {1 2} [lmap {key value} $classes {list $key $value}]] {
+    lassign $item key value
+    lassign $value endpoints total worst
+    puts [format "  %-60s worst %8.1f  failing %5d  tns %9.1f" $key $worst $endpoints $total]
+  }
 }
-puts "violating endpoints (slow, setup): $count, tns [format %.1f $total]"
-foreach item [lsort -real -index {1 2} [lmap {key value} $classes {list $key $value}]] {
-  lassign $item key value
-  lassign $value endpoints total worst
-  puts [format "  %-60s worst %8.1f  failing %5d  tns %9.1f" $key $worst $endpoints $total]
-}
+
+report_classes max slow
+report_classes min fast
