@@ -15,15 +15,15 @@ FLOORPLAN := $(WORK)/floorplan/$(VARIANT)
 # The platform's list without DFFHQx4, which has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        FLOW_HOME=$(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK) \
-       FLOW_VARIANT=$(VARIANT) \
        NUM_CORES=$(THREADS) \
        DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(FLOW) FLOW_VARIANT=$(VARIANT)
 
-.PHONY: synth floorplan place cts grt route final ci-place ci check-function model-test reset-xcheck cases picture own-checks signoff FORCE
+.PHONY: synth floorplan place cts grt route final eco ci-place ci check-function model-test reset-xcheck cases picture own-checks signoff FORCE
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -44,10 +44,11 @@ FORCE:
 INPUTS_outline   := flow/floorplan.py
 INPUTS_floorplan := flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
 INPUTS_place     := flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
-INPUTS_cts       := flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/vt_recovery.tcl flow/stage_report.tcl
+INPUTS_cts       := flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_nets.tcl flow/vt_recovery.tcl flow/stage_report.tcl
 INPUTS_grt       := flow/global_route.tcl flow/global_route_report.tcl
 INPUTS_route     := flow/antenna.tcl flow/fill.tcl
 INPUTS_final     := flow/final_report.tcl flow/final_timing.tcl
+INPUTS_eco       := flow/eco.tcl flow/clock_nets.tcl flow/stage_report.tcl flow/fill.tcl
 
 define update_stamp
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi
@@ -96,6 +97,21 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sum
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
+# ECO: the last repairs on the routed database, written as the filled
+# database of a variant of its own, whose final report and GDS the flow then
+# makes. The routed variant's results stay as they are.
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(WORK)/results/asap7/chest/$(ECO_VARIANT)
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sum
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_INPUT=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef \
+	ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report
+	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
 synth:
 	$(MAKE) --no-print-directory $(RESULTS)/1_synth.odb
 
@@ -116,6 +132,9 @@ route: grt
 
 final: route
 	$(MAKE) --no-print-directory $(RESULTS)/6_final.gds
+
+eco: final
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
 # -----------------------------------------------------------------------------
 # CI: the flow through placement, whose last step stops on an unconstrained
@@ -172,18 +191,18 @@ ci: check-function ci-place
 # of the targets that the command does not measure
 # -----------------------------------------------------------------------------
 
-FINAL := $(RESULTS)/6_final.odb
+FINAL := $(ECO_RESULTS)/6_final.odb
 
 own-checks: reset-xcheck
 	openroad -python -exit -no_splash scripts/check_floorplan.py -- \
 	    --database $(FINAL) --config flow/config.mk --outline $(FLOORPLAN)/outline.mk --final
 	scripts/scan_shift.sh $(FINAL)
 	openroad -python -exit -no_splash scripts/fanout_check.py -- --database $(FINAL)
-	DATABASE=$(FINAL) SPEF=$(RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl
+	DATABASE=$(FINAL) SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl
 	openroad -python -exit -no_splash scripts/vt_share.py -- --database $(FINAL)
 
 # Both parts run, whatever the first one gives, and both must pass
-signoff: final
+signoff: eco
 	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
 	signoff run signoff/chest.toml -j $(THREADS) --out build/signoff/chest; verdict=$$?; \
 	test $$own -eq 0 -a $$verdict -eq 0

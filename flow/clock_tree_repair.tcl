@@ -4,43 +4,9 @@
 # =============================================================================
 
 source $::env(CHEST_FLOW_DIR)/stage_report.tcl
+source $::env(CHEST_FLOW_DIR)/clock_nets.tcl
 
 set block [ord::get_db_block]
-
-# Buffer-only branch below a clock net
-proc clock_branch_nets {root} {
-    set branch {}
-    set frontier [list $root]
-    while {[llength $frontier]} {
-        set next {}
-        foreach net $frontier {
-            lappend branch $net
-            foreach iterm [$net getITerms] {
-                set instance [$iterm getInst]
-                if {[$iterm isOutputSignal] || ![string match BUF* [[$instance getMaster] getName]]} {
-                    continue
-                }
-                foreach output [$instance getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return $branch
-}
-
-# Driver of a net
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
 
 # SRAM clocks onto the register tree
 # Each SRAM gets a clock buffer beside its clock pin, fed from the net of its

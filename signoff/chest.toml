@@ -2,11 +2,14 @@ include = "signoff/chest.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's variant holds the synthesized netlist, and the ECO stage's
+# variant the final database (make eco)
 [vars]
-results = "build/flow/results/asap7/chest/base"
+synthesis = "build/flow/results/asap7/chest/base"
+results   = "build/flow/results/asap7/chest/base_eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$synthesis/1_2_yosys.v"
 odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 

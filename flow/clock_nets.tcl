@@ -1,0 +1,55 @@
+# =============================================================================
+# clock_nets.tcl
+# Clock tree nets: branches, drivers and gating domains
+# =============================================================================
+
+# Buffer-only branch below a clock net
+proc clock_branch_nets {root} {
+    set branch {}
+    set frontier [list $root]
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            lappend branch $net
+            foreach iterm [$net getITerms] {
+                set instance [$iterm getInst]
+                if {[$iterm isOutputSignal] || ![string match BUF* [[$instance getMaster] getName]]} {
+                    continue
+                }
+                foreach output [$instance getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return $branch
+}
+
+# Driver of a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Gating domain of a clock net: the clock gate or port that drives its
+# buffer-only branch
+proc clock_domain {net} {
+    while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set instance [$driver getInst]
+        if {![string match BUF* [[$instance getMaster] getName]]} {
+            return [$instance getName]
+        }
+        set net [[$instance findITerm A] getNet]
+    }
+}
