@@ -129,7 +129,9 @@ run P9. A check that has not been run yet is marked as such.
      - Every unit that does not feed the interpolator or the rotator is placed
        in the upper-left quarter.
      - density after the clock tree, floorplan check
-     - floorplan check pass on run P9, density not run
+     - floorplan check fails run F1 (56.5% upper-left against 36.7% lower,
+       placed); with the guide over the whole quarter, run F2 reads 49.1% and
+       43.8% after the clock tree and passes
 
 =================
 2 Second review

@@ -24,9 +24,12 @@ P9     ff22167   placement, 6 taps      -80.8      -252.9       -0.3      not ro
 P10    6130bf9   placement, 6 taps      -3.7       -6.2         -0.3      not routed  n/a    12,344       p08_six_taps.rst
 R1     2c945dd   GDS, trial outline     -62.9      -264.1       -14.6     0           0      12,788       r1_first_route.rst, s02_signoff_on_r1.rst
 F1     2c945dd   GDS, full sign-off     -354.3     -5,790       +2.7      0           0      12,795       s03_first_full_signoff.rst
+F2     00e2f65   GDS, full sign-off     +27.3      0            -2.9      0           0      12,802       f2_trs_channel_and_trunk.rst
 =====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
 first commit, so they have no commit of their own. Their hold and area were
-not recorded. The pictures ``runs/p10_place.png``, ``runs/r1_final.png`` and
-``runs/f1_final.png`` are drawn by ``scripts/layout_picture.tcl``.
+not recorded. The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
+``runs/f1_final.png`` and ``runs/f2_final.png`` are drawn by
+``scripts/layout_picture.tcl``; ``runs/f2_congestion.png`` is the flow's own
+congestion map of F2.

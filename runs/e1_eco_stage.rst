@@ -1,0 +1,66 @@
+###########################################################
+Run record E1 and E2: ECO stage on the routed F2, S5 and S6
+###########################################################
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) reads the routed and
+extracted database of F2 and writes the filled database of the variant
+``base_eco``, whose final report and GDS the flow then makes. It moves the
+registers on ``dsp_clk`` port paths that lie more than 30 ps from the
+registers' mean clock arrival, repairs slew, setup and hold at both corners
+with the extracted parasitics, legalises only the new and resized cells,
+and routes again.
+
+First attempt
+=============
+
+The first attempt destroyed the wires of the changed nets and of their
+neighbours in the same row, and stopped in the detailed router.
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_track_loop/sym_theta0\[22\]$_SDFFE_PP0P_/SI does not have access point
+
+Its fallback, every signal wire destroyed and routed again in the same
+session, ended with 329 violations that the router did not clear: 268 of
+metal spacing, mostly on M1 and M2 between clock nets and the supply rails.
+The flow finds the access points of every cell before global routing; the
+stage did not, so the flop beside the new cells kept stale ones. Fix: the
+stage runs ``pin_access`` before it routes, has no fallback, and fails
+when any routing violation remains.
+
+Run E1 and sign-off run S5
+==========================
+
+.. code-block:: text
+
+   eco: mean dsp_clk arrival at the slow corner 349.3 ps
+   eco: u_apb_regs/u_status_channel/destination_data[54]$_DFF_P_ at 387.6 ps moved from
+        clknet_3_0__leaf_u_apb_regs\/u_status_channel\/data_clk to clknet_0_u_apb_regs\/u_status_channel\/data_clk,
+        14.1 um away, estimated 362.4 ps
+   eco: u_apb_regs/update_count[3]$_SDFF_PP0_ at 403.0 ps moved from clknet_2_0__leaf_dsp_clk_trunk_2_net_regs
+        to dsp_clk_trunk_2_net_regs, 22.9 um away, estimated 350.9 ps
+   eco: 172 cells changed, 344 nets changed, wires destroyed on 2398 nets with their neighbours'
+   eco: routing violations 0
+   eco after: failing setup endpoints (slow) 0
+   eco after: failing hold endpoints (fast)  0
+   eco after: failing hold endpoints (slow)  0
+   eco after: slew violations               6
+
+With the access points found again, the router rerouted the whole block
+(11,674 violations after its first pass, 0 after the last) and the stage
+took 26 minutes 38 seconds on 10 threads, with the final report and GDS.
+
+S5 is the whole sign-off command on E1, in 6 minutes 42 seconds on 12
+cores. Setup (+33.7 ps at SS), hold (+6.8 ps at FF), the clocks (port
+skew 19.4 ps, against 53.7 ps on F2), the drop, DRC, LVS and routing pass.
+The equivalence, gate-level simulation and size checks could not run,
+because the configuration took the synthesized netlist from the ECO
+variant, which has none: the configuration now takes it from the flow's
+variant. Six pins still miss the slew limit at FF, on far loads of one
+44-load net in ``u_pilot_window`` that the reroute lengthened:
+
+.. code-block:: text
+
+   fail slew/func/FF: 6 pins over; worst u_pilot_window/_8294_/A 0.3243 ns (at most 0.32)
+
+Fix: the stage repairs slew to 20% under the limits (``SLEW_MARGIN``).
