@@ -978,11 +978,17 @@ Total              5                       4,213.44
 With the planned 50,000 cells at about 0.13 µm² each (6,500 µm²), and without
 the margin, the L area is 19,840 µm². A square L would then be 163 µm high, too
 low for the kernel SRAM, and H = 173 µm gives W = 153 µm. The synthesized block
-is larger (section 1), so at run P9 the square bounding box sets H, at
-174.6 µm before rounding, above the 173 µm floor. The outline of run P9 is given below. It is preliminary, because
-it follows each synthesis until RTL freeze, which has not been declared.
+is larger (section 1), so the square bounding box sets H, at 174.8 µm before
+rounding, above the 173 µm floor.
 
-.. list-table:: Outline at run P9 (preliminary)
+RTL freeze is declared at commit 97e90aa, the last change to ``rtl/``: the
+routed run F2, its ECO runs E1 and E2 and the sign-off runs S4 to S7 called
+for no RTL change, and S7 signed off E2. The outline is fixed there, as
+given below. A later RTL change carries its reason from a report, a review
+finding or a failing test, and CI checks line and branch coverage on every
+submission.
+
+.. list-table:: Outline at RTL freeze (commit 97e90aa, runs F2 and E2)
    :header-rows: 1
 
    * - Quantity
@@ -990,15 +996,19 @@ it follows each synthesis until RTL freeze, which has not been declared.
    * - ``NUM_TAPS``
      - 6
    * - Cells
-     - 64,375, including the 5 macros
+     - 64,738 synthesized, including the 5 macros
    * - Cell area (µm²)
-     - 8,129, with the flops at scan size
+     - 8,164, with the flops at scan size
    * - W (µm)
-     - 180.036
+     - 180.576
    * - H (µm)
      - 174.960
+   * - Area of the L, 3/4 W H (µm²)
+     - 23,695.2
    * - Core area of the L (µm²)
-     - 22,862
+     - 22,932
+   * - Die area of the bounding box, W H (µm²)
+     - 31,593.6
    * - Utilization of the core at the floorplan
      - 54.0%
 
@@ -1032,17 +1042,27 @@ cells, so every unit that does not feed them is placed in the upper-left
 quarter. With three macros in the lower half and two in the upper-left quarter,
 that estimate gives 55% in the lower half and 53% in the upper-left quarter. At
 run P9 the window, interpolator and rotator hold 34,252 of the 64,375 cells, and
-the correlator, loop and register file 21,994. The floorplan script sizes a
-region for the upper-left units at the top of that quarter in proportion to
-their cell area, so that both sides of it start at the same density, and the
-flow removes the region after global placement.
+the correlator, loop and register file 21,994. The floorplan script gives the
+correlator, loop, register file and APB reset synchronizers a region guide
+over the whole upper-left quarter, with the TRS SRAMs, and the flow removes it
+after global placement. The input stage, Gold generator and LS are not
+guided: the placer draws them to the RE pins at the inner corner. At run F1
+they had a band of their own at the bottom of that quarter, which was placed
+at 56.5% against 36.7% in the lower half; at run F2, without the band, the
+two parts read 41.7% and 46.1% after placement and 43.8% and 49.1% after the
+clock tree. The floorplan check fails when the two differ by more than 10
+points.
 
-Every macro is placed in orientation R0, with its pins on its west side. The
-DMRS SRAMs face the inner corner and the kernel SRAM faces the interpolator. A
-routing channel is left between each pair of side-by-side SRAMs for the pins of
-the eastern one. Macros sit flush with a die edge, so that no short rows lie
-beside them, and keep a halo of about five buffer widths at their pins for hold
-repair.
+The DMRS SRAMs and the kernel SRAM are placed in orientation R0, with their
+pins on their west side: the DMRS SRAMs face the inner corner and the kernel
+SRAM faces the interpolator. A routing channel of 5.4 µm is left between the
+DMRS SRAMs for the pins of the eastern one. The second TRS SRAM sits flush
+with the notch's vertical edge in R0, and the first is mirrored (MY), 16.2 µm
+to its west, so that both pin edges face one channel where the correlator
+reads both. At run F1 both TRS SRAMs faced west, the correlator's product
+pair was placed on both sides of the first one, and its nets ran round it.
+Macros sit flush with a die edge, so that no short rows lie beside them, and
+keep a halo of about five buffer widths at their pins for hold repair.
 
 10.3 Pins
 ---------
@@ -1082,9 +1102,9 @@ M1     rails         0.018                      0.54         on the row edges
 M2     rails         0.018                      0.54         over the M1 rails
 M5     straps        0.12         0.072         5.4          across the rows
 M6     straps        0.288        0.096         5.4          along the rows
-M7     straps        0.544        2.656         21.6         under the M9 straps
-M8     mesh          1.6          1.6           21.6         along the rows
-M9     mesh, pins    1.6          1.6           21.6         across the rows
+M7     straps        0.544        2.656         10.8         under the M9 straps
+M8     mesh          1.6          1.6           10.8         along the rows
+M9     mesh, pins    1.6          1.6           10.8         across the rows
 =====  ============  ===========  ============  ===========  ================================
 
 pdngen places the cuts from M6 up closer than the rule deck allows, so the
@@ -1095,8 +1115,12 @@ Static IR drop must stay within 3% of the supply on each rail. The block is one
 level, so the whole budget is its own, from the M9 pins to the cell rails. The
 analysis takes 4 mW for each 256x64 SRAM and 6 mW for the 256x128, 22 mW in
 all, of which 14 mW lies in the lower-right quarter. Cell power is taken from
-the activity of the sustained workload run. The IR drop has not been analysed
-yet.
+the activity of the sustained workload run, and the block's M9 pins are the
+supply points. With straps above M6 at a pitch of 21.6 µm, no VSS strap
+above M6 crossed the second TRS SRAM, and the drop read 2.40% on VDD and
+3.41% on VSS there (run S3). At 10.8 µm every SRAM lies under straps of both
+nets, and the drop reads 0.80% on VDD and 0.87% on VSS (run S4). Both figures
+rest on the SRAMs' stated power, not on a model of their own.
 
 10.5 Clock tree
 ---------------
@@ -1104,11 +1128,21 @@ yet.
 The area centre of the L lies at (5W/12, 5H/12), as the mean of the lower half,
 centred at (W/2, H/4), and the upper-left quarter, centred at (W/4, 3H/4),
 weighted two to one. ``dsp_clk`` enters on the left edge near 0.42 H and runs
-as a straight trunk to that point before the tree, about 75 µm at run P9's
-W. Clock wires are estimated on M5 until the clock nets are routed.
+as a straight trunk to that point before the tree, 75.2 µm at the frozen
+outline, through two BUFx12 at most 40 µm apart, placed before the tree is
+built. The tree builder starts at the trunk's end with every register, clock
+gate and SRAM that the port drove. Clock wires are estimated on M5 until the
+clock nets are routed.
 The SRAM clock pins join the register tree after it is built, each at a buffer
 near the macro's pin side, so that the typical-only macro views do not steer
 the balance of the register tree. Clock gates are placed at the centre of
 their registers. ``apb_clk`` drives only the register file and the ``apb_clk`` side
 of the crossings in the upper-left quarter. Skew and insertion delay are
 measured after the tree is built and recorded with the results.
+
+The tree builder balances the ungated registers against the gated branches
+with a chain of delay buffers, which left a register on a port path 54 ps
+after the registers' mean arrival in run S4, against the sign-off window of
+5% of the period (44.45 ps). The ECO stage moves each register on a
+``dsp_clk`` port path that lies more than 30 ps from the mean to the clock net
+of its own gating domain whose arrival comes nearest the mean, within 60 µm.

@@ -64,3 +64,66 @@ variant. Six pins still miss the slew limit at FF, on far loads of one
    fail slew/func/FF: 6 pins over; worst u_pilot_window/_8294_/A 0.3243 ns (at most 0.32)
 
 Fix: the stage repairs slew to 20% under the limits (``SLEW_MARGIN``).
+
+Run E2 and sign-off runs S6 and S7
+==================================
+
+E2 is the same stage with the slew margin, from the same routed database
+of F2, in 23 minutes 21 seconds on 10 threads.
+
+.. code-block:: text
+
+   eco before: failing hold endpoints (slow)  1
+   eco before: slew violations               37
+   eco: 2 port registers moved
+   eco: 177 cells changed, 354 nets changed, wires destroyed on 2488 nets with their neighbours'
+   eco: routing violations 0
+   eco after: failing setup endpoints (slow) 0
+   eco after: failing hold endpoints (fast)  0
+   eco after: failing hold endpoints (slow)  0
+   eco after: slew violations               0
+   eco after: capacitance violations        0
+
+The router again rerouted the whole block (11,346 violations after its
+first pass, 0 after the last). S6 is the whole sign-off command on E2 with
+``--record`` (``runs/signoff.csv``), in 6 minutes 26 seconds on 12 cores:
+every check passed, and only the pending rows for slack, electrical and
+drop failed, because nothing failed under them any more. With those rows
+removed, S7, the same command without ``--record``, in 6 minutes 2
+seconds:
+
+.. code-block:: text
+
+   signoff run signoff/chest.toml -j 12 --out build/signoff/chest
+   SIGNOFF PASS chest: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==============================  =================================  ==========================
+Figure                          Value                              Source
+==============================  =================================  ==========================
+setup slack, SS                 +22.9 ps                           S7
+hold slack, worst corner        +7.0 ps (FF)                       S7
+clock latency, dsp_clk          352.5 ps SS, 205.6 ps FF (mean)    S7
+clock skew                      100.8 ps                           S7
+port-register skew, dsp_clk     14.0 ps SS (limit 44.45 ps)        S7
+port-register skew, apb_clk     19.7 ps SS (limit 500 ps)          S7
+clock slew, TT                  25.4 ps (limit 60 ps)              S7
+power, workload, TT             54.63 mW (SRAMs 37.96 mW)          S7
+IR drop                         0.80% VDD, 0.87% VSS               S7
+wire length                     283,399 um, none on M1             S7
+cell area                       8,505 um2, 67,509 cells            S7
+DRC, LVS, routing               pass (DRC on 69 of 342 windows)    S7
+utilization of the L core       55.9% after routing                ``check_floorplan.py``
+densities after routing         43.9% lower, 49.4% upper           ``check_floorplan.py``
+SLVT share                      28.5% of 67,509 cells              ``vt_share.py``
+largest register fanout         17 sinks                           ``fanout_check.py``
+interpolator stages 1 and 2     729.4 ps and 574.0 ps              ``stage_use.tcl``
+rotator stage 2 (shortest)      534.2 ps, 60.1%                    ``stage_use.tcl``
+scan shift                      8 chains pass                      ``scan_shift.sh``
+four-state reset simulation     5 cases pass                       ``reset_xcheck.sh``
+==============================  =================================  ==========================
+
+The own checks ran by ``make own-checks`` on E2. The rotator's second
+stage uses 60.1% of the period against the specification's 60%, the
+closest of the project's own margins. The SRAM paths and power rest on the
+macros' typical-only views and are estimates. ``runs/e2_final.png`` is the
+layout of E2.

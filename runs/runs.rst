@@ -25,11 +25,14 @@ P10    6130bf9   placement, 6 taps      -3.7       -6.2         -0.3      not ro
 R1     2c945dd   GDS, trial outline     -62.9      -264.1       -14.6     0           0      12,788       r1_first_route.rst, s02_signoff_on_r1.rst
 F1     2c945dd   GDS, full sign-off     -354.3     -5,790       +2.7      0           0      12,795       s03_first_full_signoff.rst
 F2     00e2f65   GDS, full sign-off     +27.3      0            -2.9      0           0      12,802       f2_trs_channel_and_trunk.rst
+E1     (flow)    ECO on F2, GDS         +33.7      0            +6.8      n/a         0      12,815       e1_eco_stage.rst
+E2     2f659af   ECO on F2, sign-off    +22.9      0            +7.0      n/a         0      12,816       e1_eco_stage.rst
 =====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
 first commit, so they have no commit of their own. Their hold and area were
-not recorded. The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
-``runs/f1_final.png`` and ``runs/f2_final.png`` are drawn by
+not recorded. E1 ran the ECO stage of commit 2f659af without its slew
+margin, a version that was not committed. The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
+``runs/f1_final.png``, ``runs/f2_final.png`` and ``runs/e2_final.png`` are drawn by
 ``scripts/layout_picture.tcl``; ``runs/f2_congestion.png`` is the flow's own
 congestion map of F2.

@@ -10,49 +10,88 @@ the ASAP7 kit at 1.125 GHz (889 ps) on `dsp_clk`, with an APB register file
 on the asynchronous 100 MHz `apb_clk`, five SRAM macros and an L-shaped
 outline.
 
-![Routed layout, run F1](runs/f1_final.png)
+![Routed layout after the ECO stage, run E2](runs/e2_final.png)
 
-The design is not signed off. The first full sign-off run (S3, on the
-routed run F1) passed 25 checks, DRC and LVS among them, and failed setup
-by 354 ps in the TRS correlator, the slew limit on the same nets, and the
-VSS drop by 0.41 points. The RTL is not frozen, so the outline still
-follows each synthesis.
+The block is signed off: `signoff run signoff/chest.toml` on run E2 (the
+ECO stage on the routed run F2) ends with SIGNOFF PASS, 29 checks passed
+and 5 not applicable (run S7). The project's own checks pass on the same
+database. One item stays open in `signoff/pending`, the size against the
+specification's plan of about 50,000 cells (see below).
+
+## RTL freeze
+
+RTL freeze is declared at commit 97e90aa, the last change to `rtl/`. The
+outline is fixed there: W = 180.576 um and H = 174.960 um, so the L has an
+area of 23,695.2 um2 (3/4 W H) and the bounding box a die area of
+31,593.6 um2 (W H). A later RTL change carries its reason from a report, a
+review finding or a failing test; CI checks line and branch coverage on
+every submission.
 
 ## Targets and results
 
 Each measured figure names the run and commit that made it. The runs are
-listed in `runs/runs.rst`.
+listed in `runs/runs.rst`; E2 and S7 are at commit 2f659af for the flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | -354.3 ps, 40 endpoints (correlator), routed and extracted | S3 on F1, 2c945dd |
-| Hold at every corner | slack >= 0 | +2.7 ps | S3 on F1, 2c945dd |
-| Estimate latency | fixed, at most 32 cycles | 24 in every run with estimates | S3, 2c945dd |
-| Symbol spacing | at most 1,300 cycles | 1,272 | S3, 2c945dd |
-| Size | about 50,000 cells | 64,738 synthesized, with the macros | S3, 2c945dd |
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +22.9 ps, routed and extracted | S7 on E2, 2f659af |
+| Hold at every corner | slack >= 0 | +7.0 ps (FF) | S7 on E2, 2f659af |
+| Estimate latency | fixed, at most 32 cycles | 24 in every run with estimates | S7, 2f659af |
+| Symbol spacing | at most 1,300 cycles | 1,272 | S7, 2f659af |
+| Size | about 50,000 cells | 64,738 synthesized, with the macros (open: `cell_plan`) | S7, 2f659af |
 | Interpolator and window | about 26,000 cells | 24,719 | P9, ff22167 |
-| Utilization at the start | 54% of the L area | 53.8% placed (55.8% after routing) | F1, 2c945dd |
-| Outline | L, upper-right quarter removed | W 180.576 um, H 174.960 um | F1, 2c945dd |
-| SLVT share | at most 32% | 28.8% | F1, 2c945dd |
-| Register fanout | at most 24 sinks after routing | 11 | F1, 2c945dd |
-| Stage use | at least 60% of the period after routing | shortest stage 61.5% (rotator) | F1, 2c945dd |
-| Static IR drop | within 3% per rail | 2.40% VDD, 3.41% VSS (open) | S3, 2c945dd |
-| Clock | | latency 288.6 ps, skew 85.8 ps, port-register skew 38.8 ps | S3, 2c945dd |
-| Routing, DRC, LVS | clean | overflow 0, 0 router violations, DRC and LVS pass | F1, S3 |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; coverage passes; mutants 29 of 30 and 16 of 20 | S3, 2c945dd |
-| Sign-off | SIGNOFF PASS | FAIL: slack, electrical, ir (listed in `signoff/pending`) | S3, 2c945dd |
+| Utilization at the start | 54% of the L area | 53.8% placed (55.9% after routing and ECO) | F2, E2 |
+| Outline | L, upper-right quarter removed | W 180.576 um, H 174.960 um, fixed at RTL freeze | F2, 00e2f65 |
+| Densities | lower half and upper-left quarter near the same | 43.9% and 49.4% after routing | E2, 2f659af |
+| SLVT share | at most 32% | 28.5% | E2, 2f659af |
+| Register fanout | at most 24 sinks after routing | 17 | E2, 2f659af |
+| Stage use | at least 60% of the period after routing | shortest stage 60.1% (rotator) | E2, 2f659af |
+| Static IR drop | within 3% per rail | 0.80% VDD, 0.87% VSS | S7, 2f659af |
+| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 352.5 ps SS and 205.6 ps FF, skew 100.8 ps, port-register skew 14.0 ps (limit 44.45 ps), slew 25.4 ps at TT | S7, 2f659af |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | E2, S7 |
+| Power | | 54.63 mW in the workload run at TT, 37.96 mW of it in the SRAMs | S7, 2f659af |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 16 of 20 | S7, 2f659af |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | S7, 2f659af |
+
+The SRAM paths, the SRAM power and the drop rest on the macros'
+typical-only views and stated power, and are estimates. The sign-off DRC
+ran its deck on 69 of the die's 342 windows, as the command does.
 
 ## What is closed and what is open
 
-The RTL, the bit-exact reference model, the self-checking testbench with
-eleven runs, the constraints for both modes and the flow to GDS are in
-place. In the full sign-off run every check of function, logic, layout and
-decks passes, and the project's own checks pass on the routed database:
-floorplan, scan shift through all eight chains, register fanout, stage
-use, threshold mix and the four-state reset simulation. Open items stand in
-`signoff/pending`: setup and slew in the correlator's product pair, the VSS
-drop at a TRS SRAM, and the size against the plan. `make signoff` rebuilds
-every result to GDS and runs the command and the project's own checks.
+Closed: the RTL, the bit-exact reference model, the self-checking testbench
+with eleven runs, the constraints for both modes, the flow to GDS with its
+ECO stage, the full sign-off (SIGNOFF PASS on E2) and the project's own
+checks on the final database: floorplan and densities, scan shift through
+all eight chains, register fanout, stage use, threshold mix and the
+four-state reset simulation.
+
+Open, in `signoff/pending`: `cell_plan`. The locked limits give
+cells = 100000 where the requirements plan about 50,000, so the sign-off
+size check (1.5 times the setting) cannot hold the plan; the design has
+64,738 cells, over mainly in the loop and the correlator. The row stands
+for the lock to be corrected or confirmed. No function was cut or padded.
+
+The rotator's second stage uses 60.1% of the period, the closest margin
+of the project's own checks. In E1 and E2 the ECO stage's router reworked
+the whole block (about 11,000 violations after its first pass, as in a full
+route), which takes about 25 minutes; why the kept routes were not kept was
+not analysed.
+
+## Build
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command below |
+| `make final` | synthesis to GDS (`build/flow/results/asap7/chest/base`) |
+| `make eco` | the ECO stage on the routed database, with its final report and GDS (`.../base_eco`) |
+| `make signoff` | everything above, then the project's own checks and `signoff run signoff/chest.toml` |
+| `make own-checks` | the project's own checks on the final database |
+| `make picture` | a picture of the placed design |
+
+Each flow stage runs again only when its inputs' content changes, so a
+fresh checkout with an existing `build/` keeps its results. `THREADS`
+(default 8) sets the flow's thread count.
 
 ## Tools
 
@@ -77,7 +116,8 @@ It runs the model's unit tests, regenerates the cases and compares them with
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It took 12 minutes 50 seconds on 6 threads on a clean checkout.
+It took 9 minutes 32 seconds on 4 threads on a clean checkout with an empty
+HOME, at commit d0e06b2.
 
 ## Repository
 
