@@ -127,3 +127,32 @@ stage uses 60.1% of the period against the specification's 60%, the
 closest of the project's own margins. The SRAM paths and power rest on the
 macros' typical-only views and are estimates. ``runs/e2_final.png`` is the
 layout of E2.
+
+Worst paths by class on E2
+==========================
+
+``scripts/timing_classes.tcl`` on E2's database and SPEF, functional mode
+with ``scan_en`` at 0, setup at SS and hold at FF. The first eight classes of
+each are below; the correlator's product pair, -354.3 ps on F1, now reads
++138.1 ps (``u_trs_correlator -> u_trs_correlator/u_pair_sum``).
+
+.. code-block:: text
+
+   violating endpoints (slow, setup): 0, tns 0.0
+     u_track_loop -> u_track_loop                                 worst     22.9  failing     0  tns       0.0
+     u_gold_gen -> u_pilot_ls                                     worst     44.2  failing     0  tns       0.0
+     u_dsp_reset_sync -> u_rotator                                worst     65.9  failing     0  tns       0.0
+     u_apb_regs -> u_track_loop                                   worst     70.8  failing     0  tns       0.0
+     u_dsp_reset_sync -> u_wiener_interp                          worst     70.8  failing     0  tns       0.0
+     u_pilot_ls -> u_dmrs_buffer                                  worst     72.2  failing     0  tns       0.0
+     u_dsp_reset_sync -> u_pilot_window                           worst     79.0  failing     0  tns       0.0
+     port:s_axis_re_tvalid -> u_re_input                          worst     94.5  failing     0  tns       0.0
+   violating endpoints (fast, hold): 0, tns 0.0
+     u_track_loop -> u_apb_regs                                   worst      7.0  failing     0  tns       0.0
+     port:s_axis_re_tuser -> u_re_input                           worst      8.6  failing     0  tns       0.0
+     port:s_axis_re_tdata -> u_re_input                           worst      9.1  failing     0  tns       0.0
+     u_apb_regs -> u_apb_regs                                     worst      9.2  failing     0  tns       0.0
+     u_apb_regs -> u_gold_gen                                     worst      9.2  failing     0  tns       0.0
+     u_rotator/u_quadrature_sum -> u_pilot_window                 worst      9.5  failing     0  tns       0.0
+     u_pilot_window -> u_pilot_window                             worst      9.6  failing     0  tns       0.0
+     u_trs_correlator -> u_track_loop                             worst      9.7  failing     0  tns       0.0
