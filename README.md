@@ -15,7 +15,9 @@ outline.
 The block is signed off: `signoff run signoff/chest.toml` on run E2 (the
 ECO stage on the routed run F2) ends with SIGNOFF PASS, 29 checks passed
 and 5 not applicable (run S7). The project's own checks pass on the same
-database. One item stays open in `signoff/pending`, the size against the
+database. `make signoff` on a clean checkout rebuilt the same result and
+reached SIGNOFF PASS with the same figures in 85 minutes on 8 threads (run
+S8, `runs/s8_clean_rebuild.rst`). One item stays open in `signoff/pending`, the size against the
 specification's plan of about 50,000 cells (see below).
 
 ## RTL freeze
