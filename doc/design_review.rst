@@ -333,10 +333,12 @@ covers each.
      - Mutants are scored on the committed benches after each RTL change.
        If a row stays pending, the README says that 1.1 is not signed off
        and names 1.0 as the signed-off release.
-     - function check after each RTL change, and sign-off run S15
-     - 28 of 30 and 16 of 20 after the SRAM gates and held words (S15); the
-       two new survivors are listed with the cases. The README says that
-       1.1 is not signed off until its release run
+     - function check after each RTL change, sign-off run S15, and the
+       release run's S17 and S18
+     - 28 of 30 and 16 of 20 after the SRAM gates and held words (S15, and
+       S17 on the release run); the two new survivors are listed with the
+       cases. The release bars passed with nothing pending and the
+       committed benches alone (S18, SIGNOFF PASS, 29 checks)
    * - P5
      - Taking 7,700 cells out of the fixed outline brings utilization to
        about 50% and the upper-left quarter's density to about 34% against

@@ -20,10 +20,10 @@ The figures of the delay line are listed below.
 =================================  ============================  ===============================
 Figure                             Value                         Run or source
 =================================  ============================  ===============================
-L                                  24 ``dsp_clk`` cycles         S15, bench runs at 4ba16da
+L                                  24 ``dsp_clk`` cycles         sign-off runs S15 and S17
 Time at 889 ps                     21.336 ns                     L × period
 ``NUM_TAPS``                       6, fixed in this release      RTL at freeze (9587f13)
-ID register, LATENCY field [15:8]  24 (ID reads 0xC4E51806)      S15, bench runs at 4ba16da
+ID register, LATENCY field [15:8]  24 (ID reads 0xC4E51806)      sign-off runs S15 and S17
 Specification's limit              32 cycles
 =================================  ============================  ===============================
 
@@ -80,9 +80,11 @@ runs and requires at most 32 and a spread of 0.
 
 The runs below are the bench check of sign-off run S15 (``signoff run`` on
 run E9 of commit 4ba16da), on the RTL frozen at 9587f13. S15 reported a
-latency of 24 cycles, a spread of 0 and a symbol spacing of 1,272 cycles. Release 1.0's run S9 gave the same figures for the
-first eleven runs. The held kernel words of release 1.1 serve a beat in the
-same cycle as a read of the kernel memory, so they leave L unchanged.
+latency of 24 cycles, a spread of 0 and a symbol spacing of 1,272 cycles,
+and sign-off run S17 of the release run (commit cfcdb3a, E10) the same.
+Release 1.0's run S9 gave the same figures for the first eleven runs. The
+held kernel words of release 1.1 serve a beat in the same cycle as a read of
+the kernel memory, so they leave L unchanged.
 
 ===================  ===========  ======  ================  ======
 Testbench run        Subcarriers  Beats   Latency (cycles)  Result

@@ -47,6 +47,8 @@ B2     7e640ea   power on E7            n/a        n/a          n/a       n/a   
 F6     7e640ea   GDS, release run       +42.7      0            -0.3      0           0      12,873       s14_release_1_1_run.rst
 E8     7e640ea   ECO on F6, release     +6.9       0            +10.0     n/a         17,529 12,896       s14_release_1_1_run.rst
 E9     4ba16da   ECO on F5, sign-off    +6.9       0            +10.0     n/a         0      12,896       s14_release_1_1_run.rst
+F7     cfcdb3a   GDS, release run       +42.7      0            -0.3      0           0      12,873       s17_release_1_1.rst
+E10    cfcdb3a   ECO on F7, release     +6.9       0            +10.0     n/a         0      12,896       s17_release_1_1.rst
 =====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -59,7 +61,8 @@ F3's slack is the sign-off command's timing group alone, before the ECO.
 F4 was not timed before its ECO stage. F5's slack is the flow's own final
 report, E6's hold and E7's figures the sign-off command's timing group
 alone (S13). E8's DRC count is the sign-off routing check's (S14), since the
-ECO's own scratch routing ended with none.
+ECO's own scratch routing ended with none. F7's and E10's DEFs equal F5's
+and E9's, so their figures are those of F5 and of S17 on E10.
 
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
 ``runs/f1_final.png``, ``runs/f2_final.png``, ``runs/e2_final.png`` and

@@ -10,58 +10,55 @@ the ASAP7 kit at 1.125 GHz (889 ps) on `dsp_clk`, with an APB register file
 on the asynchronous 100 MHz `apb_clk`, five SRAM macros and an L-shaped
 outline whose upper-right quarter is left to the FFT engine's buffer SRAMs.
 
-![Routed layout after the ECO stage, run E9 of release 1.1](runs/e9_final.png)
+![Routed layout after the ECO stage, run E9 of release 1.1, whose layout the release run's E10 repeats](runs/e9_final.png)
 
 ## Releases
 
-Release 1.0 is commit ddb6247 and is the signed-off release
-(`runs/s11_release_1_0.rst`). It stays buildable from its own commit.
+Release 1.1 is commit cfcdb3a and is the signed-off release
+(`runs/s17_release_1_1.rst`). It lowers the power at the same function, as
+a drop-in for 1.0: the same ports, pins, outline, latency of 24 cycles and
+hand-off views. Each SRAM's clock is gated by its accesses, the interpolator
+holds the two kernel words that serve almost every beat, and the ECO stage
+swaps cells with slack to a higher threshold. Its RTL is frozen at commit
+9587f13, and its flow at commit 4ba16da; the commits after 4ba16da up to
+cfcdb3a change documents only.
 
-Release 1.1 lowers the power at the same function, as a drop-in for 1.0:
-the same ports, pins, outline, latency of 24 cycles and hand-off views. Each
-SRAM's clock is gated by its accesses, the interpolator holds the two kernel
-words that serve almost every beat, and the ECO stage swaps cells with slack
-to a higher threshold. Its RTL is frozen at commit 9587f13. **Release 1.1 is
-not signed off yet.** Its first release run on a clean checkout, at commit
-7e640ea, failed routing, DRC and LVS (run S14): the ECO's second round wrote
-wires that an extraction had reordered. Commit 4ba16da fixes that, and its
-ECO stage E9 passed sign-off in the working checkout (S15, SIGNOFF PASS,
-28 checks, own checks and hand-off read-backs passing; S16, the release
-bars, SIGNOFF PASS with 29 checks), but the release run of 4ba16da on a
-clean checkout has not been made (`runs/s14_release_1_1_run.rst`).
+Release 1.0 is commit ddb6247 and was signed off by its own release run
+(`runs/s11_release_1_0.rst`). It stays buildable from its own commit.
 
 ## Targets and results
 
 Each measured figure names the run and commit that made it. The runs are
 listed in `runs/runs.rst`. For release 1.0, F4, E4 and S11 are its release
 run on a clean checkout (S9 on E3 gave the same figures). For release 1.1,
-E9 is the ECO stage of commit 4ba16da on the routed run F5 in the working
-checkout, S15 the sign-off command's full run on it, and B2 the project's
-power breakdown on E7, whose ECO changed as many cells in its two rounds (277
-and 11) and gave the same sign-off timing and power as E9.
+F7, E10, S17, S18 and S19 are its release run on a clean checkout of
+cfcdb3a. E10's DEF equals that of E9, the ECO stage of commit 4ba16da in the
+working checkout, and S17 gave the same figures as S15 on E9. B2 is the
+project's power breakdown on E7, whose ECO changed as many cells in its two
+rounds (277 and 11) and gave the same sign-off timing and power as E9.
 
 | Target | Specification | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S15, 4ba16da) |
-| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S15) |
-| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S15) |
-| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S15) |
-| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S15) |
-| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S15) |
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) |
+| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) |
+| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) |
+| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) |
+| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) |
+| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) |
 | Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) |
 | Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) |
 | Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) |
 | Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) |
-| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (S15, `make handoff` on E9) |
-| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E9) |
-| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E9) |
-| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E9) |
-| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E9) |
-| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S15) |
-| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S15) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E9, S15) |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S15) |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 28 checks, own checks pass (S15, working checkout); release run pending |
+| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) |
+| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) |
+| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) |
+| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) |
+| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) |
+| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) |
+| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17) |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) |
 
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
@@ -74,10 +71,11 @@ Closed in release 1.1: the power breakdown before and after the change
 kernel words and their case `kernel_rewrite`, the threshold recovery, the
 cause of the ECO router's first-pass violations (run E5), the cause of the
 thin hold into `u_dmrs_ram0` and its fix (run H1), the ECO's second round
-with its extraction in a session of its own (runs E7 and E9), and early and
-late Liberty views with the port wire in.
+with its extraction in a session of its own (runs E7 and E9), early and
+late Liberty views with the port wire in, and the release run on a clean
+checkout (F7, E10, S17, S18 and S19).
 
-Open: release 1.1's release run on a clean checkout of 4ba16da. The
+Open: the
 sign-off DRC windows drawn over 13 seeds covered 202 of the die's 261
 windows, all clean; the rest would take about 400 more seeds (run D1). One
 M4 overlap of 12 nm at minimum spacing, flagged only by a stock rule, was
@@ -89,6 +87,20 @@ still sets most of the ECO stage's time (E5). Six mutants that no port shows
 are listed in `tests/cases/README.rst`. The size is above the requirements'
 estimate of about 50,000 cells; the specification (section 1) gives the
 corrected plan per unit.
+
+## Release 1.1
+
+Release 1.1 is commit cfcdb3a. On a fresh clone of it with no `build/`,
+`make signoff THREADS=8` (runs F7, E10 and S17, 85 minutes), `make handoff`
+and `signoff run signoff/chest.toml --release` (run S18, 16 minutes) ran in
+turn: SIGNOFF PASS with 29 checks passed, the project's own checks and every
+hand-off read-back passing, and the release bars passed with nothing open
+(SIGNOFF PASS, 29 checks). A run of its own with `--record` (S19, SIGNOFF
+PASS, 28 checks) wrote `runs/signoff.csv` equal to the committed file. Other
+runs shared the machine throughout. The run is recorded in
+`runs/s17_release_1_1.rst`. The first release run of 1.1, at commit 7e640ea,
+failed routing, DRC and LVS and is recorded with its fix in
+`runs/s14_release_1_1_run.rst`.
 
 ## Release 1.0
 
