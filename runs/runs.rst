@@ -49,6 +49,7 @@ E8     7e640ea   ECO on F6, release     +6.9       0            +10.0     n/a   
 E9     4ba16da   ECO on F5, sign-off    +6.9       0            +10.0     n/a         0      12,896       s14_release_1_1_run.rst
 F7     cfcdb3a   GDS, release run       +42.7      0            -0.3      0           0      12,873       s17_release_1_1.rst
 E10    cfcdb3a   ECO on F7, release     +6.9       0            +10.0     n/a         0      12,896       s17_release_1_1.rst
+D2     4ba16da   DRC, 43 seeds on E9    n/a        n/a          n/a       n/a         0      n/a          d2_drc_coverage_e9.rst
 =====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their

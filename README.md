@@ -56,13 +56,14 @@ rounds (277 and 11) and gave the same sign-off timing and power as E9.
 | Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) |
 | Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) |
 | Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) |
 | Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) |
 | Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) |
 
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
-runs its deck on a sample of the die's windows, as the command does.
+runs its deck on a sample of the die's windows, as the command does; run D2
+drew every window of release 1.1's die at least once.
 
 ## Closed and open
 
@@ -72,14 +73,13 @@ kernel words and their case `kernel_rewrite`, the threshold recovery, the
 cause of the ECO router's first-pass violations (run E5), the cause of the
 thin hold into `u_dmrs_ram0` and its fix (run H1), the ECO's second round
 with its extraction in a session of its own (runs E7 and E9), early and
-late Liberty views with the port wire in, and the release run on a clean
-checkout (F7, E10, S17, S18 and S19).
+late Liberty views with the port wire in, the release run on a clean
+checkout (F7, E10, S17, S18 and S19), and sign-off DRC over all 261 windows
+of the die on release 1.1's layout, in 43 draws with 0 violations each (run
+D2).
 
-Open: the
-sign-off DRC windows drawn over 13 seeds covered 202 of the die's 261
-windows, all clean; the rest would take about 400 more seeds (run D1). One
-M4 overlap of 12 nm at minimum spacing, flagged only by a stock rule, was
-not settled (D1). Setup at SS keeps +6.9 ps, because the threshold recovery
+Open: one M4 overlap of 12 nm at minimum spacing, flagged only by a stock
+rule on release 1.0's layout, was not settled (D1). Setup at SS keeps +6.9 ps, because the threshold recovery
 spends slack down to 10 ps. The worst clock slew, 57.0 ps at the clock pins
 of one held kernel word, is 3 ps inside its limit. The ECO router's fixed
 cost, pin access over the whole block and two passes over every routed tile,
