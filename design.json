@@ -18,6 +18,7 @@
     "rtl/rotator.sv",
     "rtl/trs_correlator.sv",
     "rtl/track_loop.sv",
+    "rtl/metal_revision.sv",
     "rtl/apb_regs.sv",
     "rtl/chest.sv"
   ],

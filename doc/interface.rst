@@ -133,6 +133,7 @@ Address           Name                Access  Content
 0x048             IRQ_ENABLE          RW      interrupt enables
 0x04C             FREQ_STEP           RO      applied frequency step f
 0x050             TIME_DRIFT          RO      applied timing drift g
+0x054             REVISION            RO      release and metal revision
 0x060             KERNEL_CMD          RW      kernel access command
 0x070 to 0x07C    KERNEL_DATA0 to     RW      kernel word
                   KERNEL_DATA3
@@ -333,7 +334,25 @@ Bits       Field     Access  Reset   Description
 [31:0]     G         RO      0       g, 24-bit two's complement in 2^-24 turn, sign-extended
 =========  ========  ======  ======  ==========================================================
 
-4.16 KERNEL_CMD (0x060)
+4.16 REVISION (0x054)
+---------------------
+
+REVISION identifies the layers of the built block. RELEASE gives the release
+whose layers were all made new, and METAL counts the metal-only revisions made
+on the base layers of that release.
+
+=========  ========  ======  ======  ==========================================================
+Bits       Field     Access  Reset   Description
+=========  ========  ======  ======  ==========================================================
+[3:0]      METAL     RO      0       metal revision, 0 on the base layers
+[15:8]     RELEASE   RO      0x12    all-layer release, major in [15:12] and minor in [11:8]
+=========  ========  ======  ======  ==========================================================
+
+Release 1.2 on its base layers reads 0x00001200. Each METAL bit is driven by a
+tie cell, so its value is set by the metal layers alone and holds through
+every reset. A metal-only revision changes METAL and leaves RELEASE as it is.
+
+4.17 KERNEL_CMD (0x060)
 -----------------------
 
 A write to KERNEL_CMD starts a kernel memory access (section 7).
@@ -349,7 +368,7 @@ KERNEL_CMD takes the value of each write to it, whatever the outcome of the
 access and including a write that ends with PSLVERR at once. A read returns the
 last value written.
 
-4.17 KERNEL_DATA0 to KERNEL_DATA3 (0x070 to 0x07C)
+4.18 KERNEL_DATA0 to KERNEL_DATA3 (0x070 to 0x07C)
 --------------------------------------------------
 
 KERNEL_DATA0 to KERNEL_DATA3 hold the 128-bit kernel word, KERNEL_DATAj at
@@ -375,13 +394,14 @@ state, except a KERNEL_CMD write that is sent to the ``dsp_clk`` side (section
 7). The following accesses end with ``apb_pslverr``:
 
 * any access to an unmapped address, which reads 0
-* a write to a read-only register (ID, STATUS, FREQ_STEP or TIME_DRIFT)
+* a write to a read-only register (ID, STATUS, FREQ_STEP, TIME_DRIFT or
+  REVISION)
 * a write to 0x004 to 0x02C or to APPLY while APPLY_PENDING is 1
 * a CARRIER write with N_RB or SLOTS_PER_FRAME out of range (section 4.5)
 * a KERNEL_CMD write that is refused (section 7)
 
 None of them changes a register, except that KERNEL_CMD takes the value of
-each write to it (section 4.16). A read of a staged register returns the
+each write to it (section 4.17). A read of a staged register returns the
 staged value, not the applied one.
 
 The response outputs have the values below in every ``apb_clk`` cycle, where
@@ -474,7 +494,7 @@ request is withdrawn.
 
 An accepted read loads the word into KERNEL_DATA0 to KERNEL_DATA3. A read that
 is refused or withdrawn leaves KERNEL_DATA unchanged, and KERNEL_CMD takes the
-written value in all cases (section 4.16).
+written value in all cases (section 4.17).
 
 The stream never reads the kernel memory while the estimator is disabled, so an
 accepted access never meets a stream read.

@@ -250,11 +250,25 @@ REG_IRQ_STATUS   = 0x044
 REG_IRQ_ENABLE   = 0x048
 REG_FREQ_STEP    = 0x04C
 REG_TIME_DRIFT   = 0x050
+REG_REVISION     = 0x054
 REG_KERNEL_CMD   = 0x060
 REG_KERNEL_DATA  = 0x070
 
 DEFAULT_X1      = 0x5E485840
 DEFAULT_X2_JUMP = 0x0099110E
+
+# REVISION fields
+# The release holds major and minor in one nibble each, and the base layers
+# of a release read metal revision 0.
+RELEASE        = 0x12
+METAL_REVISION = 0
+METAL_WIDTH    = 4
+
+
+def revision_value(metal=METAL_REVISION):
+    if not 0 <= metal < 1 << METAL_WIDTH:
+        raise ModelError(f"metal revision {metal} does not fit {METAL_WIDTH} bits")
+    return RELEASE << 8 | metal
 
 
 @dataclasses.dataclass(frozen=True)

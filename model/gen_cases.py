@@ -871,6 +871,14 @@ def case_kernel_rewrite(num_taps):
     for address, word in second.items():
         loads.extend(load_kernel_data(word))
         loads.append(kernel_write(address))
+
+    # REVISION read, refused write, read again unchanged
+    revision = model.revision_value()
+    loads.extend([
+        read(model.REG_REVISION, revision),
+        write_error(model.REG_REVISION, FULL_MASK),
+        read(model.REG_REVISION, revision),
+    ])
     case = Case("kernel_rewrite", config_a, channel, num_taps, before_apply=loads)
     case.loaded.update(second)
     config_a = dataclasses.replace(config_a, enable=1)

@@ -138,6 +138,19 @@ class KernelTest(unittest.TestCase):
             self.assertTrue(all(word == 0 for word in words[2 * model.NUM_TAPS + 1:]))
 
 
+class RevisionTest(unittest.TestCase):
+
+    def test_fields(self):
+        self.assertEqual(model.revision_value(), 0x00001200)
+        self.assertEqual(model.revision_value(1), 0x00001201)
+        self.assertEqual(model.revision_value(15), 0x0000120F)
+
+    def test_metal_revision_width(self):
+        for metal in (-1, 16):
+            with self.assertRaises(model.ModelError):
+                model.revision_value(metal)
+
+
 class CaseTest(unittest.TestCase):
 
     def test_static_delay_does_not_rotate(self):
@@ -184,6 +197,22 @@ class CaseTest(unittest.TestCase):
             beat = first[0]
             self.assertFalse(beat.invalid)
             self.assertEqual(beat.kernel[beat.config.delay_class << 6 | 1], word)
+
+    # REVISION is reached by kernel_rewrite alone
+    def test_revision_access(self):
+        for name, make_case in gen_cases.CASES.items():
+            case = make_case(model.NUM_TAPS)
+            ops = case.setup + [op for event in case.events for op in event.ops]
+            revision = [(op.code, op.mask, op.data) for op in ops if op.address == model.REG_REVISION]
+            if name != "kernel_rewrite":
+                self.assertEqual(revision, [], name)
+                continue
+            value = model.revision_value()
+            self.assertEqual(revision, [
+                (gen_cases.OP_READ, gen_cases.FULL_MASK, value),
+                (gen_cases.OP_WRITE_ERROR, 0, gen_cases.FULL_MASK),
+                (gen_cases.OP_READ, gen_cases.FULL_MASK, value),
+            ])
 
 
 class ApplyRuleTest(unittest.TestCase):

@@ -61,10 +61,15 @@ module apb_regs
   localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h048;
   localparam logic [11:0] ADDR_FREQ_STEP    = 12'h04C;
   localparam logic [11:0] ADDR_TIME_DRIFT   = 12'h050;
+  localparam logic [11:0] ADDR_REVISION     = 12'h054;
   localparam logic [11:0] ADDR_KERNEL_CMD   = 12'h060;
   localparam logic [11:0] ADDR_KERNEL_DATA  = 12'h070;
 
   localparam logic [31:0] ID_VALUE = {16'hC4E5, 8'(latency(NUM_TAPS)), 8'(NUM_TAPS)};
+
+  // All-layer release 1.2, major and minor in one nibble each
+  localparam logic [7:0] RELEASE = 8'h12;
+  localparam int         METAL_WIDTH = 4;
 
   // Word indexes of the staged registers CARRIER to TRS_X2_JUMP
   localparam int WORD_CARRIER      = int'(ADDR_CARRIER[11:2]);
@@ -157,6 +162,7 @@ module apb_regs
   logic        select_irq_enable;
   logic        select_freq_step;
   logic        select_time_drift;
+  logic        select_revision;
   logic        select_kernel_cmd;
   logic        select_kernel_data;
   logic        select_read_only;
@@ -184,10 +190,12 @@ module apb_regs
   assign select_irq_enable  = (register_address == ADDR_IRQ_ENABLE);
   assign select_freq_step   = (register_address == ADDR_FREQ_STEP);
   assign select_time_drift  = (register_address == ADDR_TIME_DRIFT);
+  assign select_revision    = (register_address == ADDR_REVISION);
   assign select_kernel_cmd  = (register_address == ADDR_KERNEL_CMD);
   assign select_kernel_data = (register_address[11:4] == ADDR_KERNEL_DATA[11:4]);
 
-  assign select_read_only = select_id | select_status | select_freq_step | select_time_drift;
+  assign select_read_only = select_id | select_status | select_freq_step | select_time_drift
+                          | select_revision;
 
   assign mapped = select_read_only | select_ctrl | select_apply | select_config | select_irq_status
                 | select_irq_enable | select_kernel_cmd | select_kernel_data;
@@ -688,6 +696,18 @@ module apb_regs
   end
 
   // --------------------------------------------------------------------------
+  // Metal revision
+  // --------------------------------------------------------------------------
+
+  logic [METAL_WIDTH-1:0] metal;
+
+  metal_revision #(
+    .WIDTH (METAL_WIDTH)
+  ) u_metal_revision (
+    .value (metal)
+  );
+
+  // --------------------------------------------------------------------------
   // Read data and response
   // --------------------------------------------------------------------------
 
@@ -710,6 +730,7 @@ module apb_regs
       ADDR_IRQ_ENABLE:  read_data = {29'd0, irq_enable};
       ADDR_FREQ_STEP:   read_data = {{8{status.freq_step[23]}}, status.freq_step};
       ADDR_TIME_DRIFT:  read_data = {{8{status.time_drift[23]}}, status.time_drift};
+      ADDR_REVISION:    read_data = {16'd0, RELEASE, 4'd0, metal};
       ADDR_KERNEL_CMD:  read_data = {kernel_cmd_write, 23'd0, kernel_cmd_address};
       default:          ;
     endcase

@@ -70,7 +70,7 @@ done <<< "$rtl_list"
 [ ${#rtl_files[@]} -gt 0 ] || fail "design.json lists no RTL file"
 
 # ----------------------------------------------------------------------------
-# Kit models, read in place
+# Cell models
 # ----------------------------------------------------------------------------
 
 # Icarus rejects the edge-sensitive path statements in the kit's specify
@@ -83,6 +83,19 @@ sram_filter='/^[[:space:]]*specify/,/^[[:space:]]*endspecify/d'
 clock_gate_model() {
     awk '/^primitive altos_latch /{found = 1} found {print} found && /^endprimitive/{exit}' "$cells"
     sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$cells"
+}
+
+# Tie cells of the metal revision, as plain models
+tie_cell_models() {
+    cat <<'EOF'
+module TIEHIx1_ASAP7_75t_R (output H);
+  assign H = 1'b1;
+endmodule
+
+module TIELOx1_ASAP7_75t_R (output L);
+  assign L = 1'b0;
+endmodule
+EOF
 }
 
 # ----------------------------------------------------------------------------
@@ -98,6 +111,7 @@ iverilog -g2012 -s reset_xcheck_tb -o "$build/reset_xcheck.vvp" \
     <(sed "$sram_filter" "$sram_64") \
     <(sed "$sram_filter" "$sram_128") \
     <(clock_gate_model) \
+    <(tie_cell_models) \
     "$bench" > "$build/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ] || [ ! -s "$build/reset_xcheck.vvp" ]; then

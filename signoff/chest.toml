@@ -79,6 +79,10 @@ reason = "scan flops are swapped and stitched into chains after synthesis"
 [power]
 workload = "test=workload"
 
+# Coverage
+# metal_revision has no exclusion. Its tie cells give the check no line or
+# branch to count, and an exclusion that matches nothing fails.
+
 # Structure
 [[allow]]
 what   = "unread_input"
