@@ -42,8 +42,8 @@ FORCE:
 
 # Inputs of each stage after synthesis
 INPUTS_outline   := flow/floorplan.py
-INPUTS_floorplan := flow/config.mk flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
-INPUTS_place     := flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+INPUTS_floorplan := flow/config.mk flow/floorplan_pre.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc
+INPUTS_place     := flow/global_place_guides.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/detail_place.tcl
 INPUTS_cts       := flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_nets.tcl flow/vt_recovery.tcl flow/stage_report.tcl
 INPUTS_grt       := flow/global_route.tcl flow/global_route_report.tcl
 INPUTS_route     := flow/antenna.tcl flow/fill.tcl
@@ -200,6 +200,9 @@ own-checks: reset-xcheck
 	openroad -python -exit -no_splash scripts/fanout_check.py -- --database $(FINAL)
 	DATABASE=$(FINAL) SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl
 	openroad -python -exit -no_splash scripts/vt_share.py -- --database $(FINAL)
+	openroad -python -exit -no_splash scripts/spare_report.py -- --database $(FINAL) \
+	    --config flow/config.mk --csv build/spare_cells.csv --distances build/spare_distances.csv
+	openroad -python -exit -no_splash scripts/check_revision_ties.py -- --database $(FINAL)
 
 # Both parts run, whatever the first one gives, and both must pass
 signoff: eco
@@ -215,3 +218,5 @@ signoff: eco
 
 include flow/handoff.mk
 include flow/power.mk
+
+-include flow/eco_metal.mk

@@ -1296,3 +1296,271 @@ after the registers' mean arrival in run S4, against the sign-off window of
 buffers out while that brings the registers behind them nearer the mean,
 less a routing shift of 12.5% of the chain's delay (run C5), and hangs
 registers found on inner tree buffers on leaves.
+
+11 Spare cells and metal revision
+==================================
+
+Once the block is handed off, a late functional or timing fix is made in
+metal alone, so that only the metal masks are redone. The block therefore
+carries clusters of spare cells, fixed in place, whose inputs are tied low
+and whose outputs are open, and the metal revision field of the REVISION
+register is read from tie cells that a metal change can swap. The metal-only
+ECO stage that uses them is described in its own note for the block owner.
+
+11.1 Metal revision ties
+------------------------
+
+Each of the four bits of the metal revision is driven by one of two tie
+cells, a TIEHIx1 and a TIELOx1, which the wrapper ``metal_revision`` holds
+side by side. In the base release the tie-low cell drives the bit's read gate
+and the tie-high cell's output is open, so the field reads 0. A bit is moved
+to 1 by reconnecting the read gate's input to the other cell, which changes
+metal only.
+
+The floorplan stage would not keep both cells if they were the tie cells
+that its tie-fanout repair handles, the LVT TIELOx1 and TIEHIx1 here. The
+repair gives each load a new tie cell beside it and removes the old one, and
+a tie cell without a load goes with it. In run P13, the 1.2 synthesis with
+the revision ties changed to LVT, none of the eight cells was left after the
+stage. Both cells of every bit are therefore marked ``dont_touch`` in the hook
+that runs before that stage, and the hook fails when a bit lacks either
+cell. In run P14, the same netlist with the mark, all eight cells were kept
+and each tie-low cell still drove its read gate. The wrapper's RVT ties are
+not of the repair's kind, and in run P15 they were kept without the mark as
+well, but the mark keeps them whatever the stage's settings. In run P11 all
+eight cells were present after the stage, each tie-low cell still drove its
+read gate, and the repair placed 60 new tie cells for the rest of the design.
+
+After global placement each pair is placed by script on the free sites
+nearest its read gate, tie-high to the west, and fixed. The check
+``scripts/check_revision_ties.py`` finds both cells of every bit in a
+database, fixed, ``dont_touch`` and abutting in one row, with exactly one of
+them driving the read gate, and prints the metal revision that they give. It
+failed, as it must, on a copy of run P11's placed database from which the
+tie-high cell of bit 2 had been removed.
+
+Note that ``global_connect`` skips ``dont_touch`` cells, and odb refuses to
+join a pin of one or to take a pin off a ``dont_touch`` net. The placement
+script therefore lifts the mark while it joins the supplies of the ties and
+spares, and sets it again. A metal-only ECO that moves a pin of a tie, a
+spare or a spare's tie net has to do the same.
+
+11.2 Composition
+----------------
+
+A fix after hand-off is small: a missing inversion, a changed condition of
+two or three signals, a wrong bit of an adder, a path that needs a stronger
+driver, or a missing register stage. The mix of release 1.1's final netlist
+(run E9, 67,784 cells without fill and taps) shows which gates such logic is
+built from here. The main groups are given below.
+
+==========================  =======  =======  =====================================
+Cells of release 1.1        Count    Share    Spare kind that rebuilds them
+==========================  =======  =======  =====================================
+INV                         10,717   15.8%    inverter
+XOR2, XNOR2                 8,050    11.9%    XOR, with an inverter for XNOR
+NAND2, NOR2, AND2, OR2      14,716   21.7%    NAND and NOR, with an inverter
+AOI21, OAI21, AO21, OA21    15,533   22.9%    AOI and OAI, with an inverter
+SDFH                        6,280    9.3%     flip-flop
+BUF                         5,678    8.4%     buffer
+ICG                         39       0.1%     none
+==========================  =======  =======  =====================================
+
+Every cluster holds the cells below, each kind for the fixes named beside
+it. One cluster can build a two-to-one multiplexer (an inverter, a NAND2 and
+an OAI21) or a half adder (an XOR2, a NAND2 and an inverter) on its own.
+
+========  ====================  =====  =================================================
+Kind      Master                Count  Use
+========  ====================  =====  =================================================
+inv       INVx2_ASAP7_75t_R     2      inversion, and XNOR, AND and OR with the others
+nand2     NAND2x2_ASAP7_75t_R   2      any two-input function, multiplexers
+nor2      NOR2x2_ASAP7_75t_R    2      any two-input function
+aoi21     AOI21x1_ASAP7_75t_R   1      a condition of three signals, a multiplexer
+oai21     OAI21x1_ASAP7_75t_R   1      a condition of three signals
+xor2      XOR2x2_ASAP7_75t_R    2      a datapath bit of the adders and multipliers
+buf       BUFx4_ASAP7_75t_R     1      a timing fix on a long or heavily loaded net
+dff       DFFHQNx1_ASAP7_75t_R  2      a new register or a replaced one
+tie_low   TIELOx1_ASAP7_75t_R   1      holds every free input of the cluster low
+========  ====================  =====  =================================================
+
+The logic gates are of drive 2 where the kit has one, so that a spare can
+drive the wire to its load (section 11.4). AOI21 and OAI21 exist only up to
+drive 1 among the cells that the flow may use. The flip-flop is a plain
+DFFHQNx1 without scan. A used spare flip-flop takes the gated clock net of the
+register that it replaces or joins, in that register's domain and unit, since
+``equiv`` proves each unit's clock gate as an enable. No spare clock gate is
+placed, because every unit already has a gated net near its registers and a
+new gate would add a branch that the tree was not balanced for.
+
+11.3 Threshold flavour
+----------------------
+
+Spares draw leakage for the life of the part and are used only for the odd
+fix, so they are RVT. The cluster's leakage in its tied state, with every
+input low, is given below from the kit's Liberty views, for one cluster and
+for the 84 clusters of run P11.
+
+===========  ===========  ============  ==============  ==============
+Flavour      TT cluster   TT block      SS cluster      SS block
+===========  ===========  ============  ==============  ==============
+RVT          2.25 nW      0.19 µW       25.8 nW         2.17 µW
+LVT          21.1 nW      1.77 µW       182.6 nW        15.3 µW
+SLVT         212.0 nW     17.8 µW       1,171.5 nW      98.4 µW
+===========  ===========  ============  ==============  ==============
+
+RVT spares add 0.0002 mW to the cell leakage at TT, against the target of
+0.15 mW, where SLVT spares would add 0.018 mW, an eighth of it. The cost of
+RVT is speed. A used spare keeps its flavour, since a swap would change a base
+layer, so a fix through it has the delay of an RVT cell at SS.
+
+11.4 Reach
+----------
+
+Every register lies within a reach d of a spare of each kind, measured as
+the Manhattan distance between cell centres, which is the shortest length
+that a routed wire can have. d follows from the delay that the wire from a
+used spare to its load may add at SS, which is held to 10 ps, about 1% of the
+period, so that a fix costs about one gate delay and not more.
+
+The wire is taken on M2 and M3, with the mean of the kit's values for the two
+layers, r = 0.0413 kΩ/µm and c = 0.169 fF/µm. A drive-2 spare has an output
+resistance R of about 3.3 kΩ, the slope of its rising delay between 5.76 fF
+and 11.52 fF in the SS view (3.21 ps/fF for INVx2, 3.22 for NAND2x2, 3.19 for
+NOR2x2, 3.31 for XOR2x2). The load C is a cell input of about 1 fF. The delay
+that the wire adds is then
+
+::
+
+    t(d) = R c d + r c d² / 2 + r C d
+         = 0.558 d + 0.00349 d² + 0.041 d      (ps, with d in µm)
+
+    t(15 µm) = 8.37 + 0.79 + 0.62 = 9.8 ps
+
+so d is 15 µm (``SPARE_REACH`` in the flow's settings). The drive-1 AOI21 and
+OAI21 (6.4 ps/fF) and the flip-flop's QN output (7.3 ps/fF) add about 18 ps
+and 20 ps over the same wire, which a fix through them has to allow for.
+
+11.5 Placement
+--------------
+
+The spares are placed by ``flow/spare_cells.tcl`` after global placement and
+the scan stitch, when the registers' places are known. Every cluster is four
+rows of abutting cells, 1.94 µm wide and 1.08 µm high, so that it also fits
+between the halos of the two DMRS SRAMs. The script finds the rows, tap
+cells, macros, pin sides and ports by query and places the clusters in the
+order below, each on the free sites nearest its target, fixed.
+
+1. One cluster at the pin edge of each SRAM, outside the 5.4 µm that is left
+   there for hold buffers, or at an end of the edge where another macro lies
+   beyond that room (the eastern DMRS SRAM's pins face the channel between
+   the DMRS SRAMs, so its cluster stands at the channel's lower end). The TRS
+   SRAMs' pins face one channel and share one cluster.
+2. One cluster inside the core at every run of pins on a die edge, a run
+   being at most 2 d long. The RE pins over the DMRS SRAMs have no rows
+   beneath, so their clusters go to the free sites nearest the run.
+3. A lattice of clusters over the core, whose diamonds of Manhattan radius
+   11.5 µm tile the plane. The radius is the reach less 1 µm for
+   legalisation, less half the cluster's width and height, and less 1 µm by
+   which a cluster may stand off its point, round a tap cell for one. Points
+   that reach no register are skipped. The lattice is laid at eight phases
+   along x, and the phase that needs the fewest clusters in all is kept,
+   since the tap columns stand about as far apart as the lattice's points.
+4. A cluster wherever registers are still out of reach, at the register that
+   reaches the most of them.
+
+No cluster lies in the notch or in a macro's halo, which hold no rows, or
+within 2.16 µm of the line from the ``dsp_clk`` pin to the centre of the L's
+area (section 10.5), along which the trunk is built. The SRAMs' pin rooms
+are used only by clusters of step 4, for registers that no other place
+reaches, such as those in the channel between the DMRS SRAMs. Clusters are
+placed 1 µm inside the reach, since legalisation still moves the registers.
+They are numbered from the bottom row up and from left to right, and the
+cells are named ``spare_c<NN>_<kind>_<index>``, with the tie cell
+``spare_c<NN>_tie_low_0`` and its net ``spare_c<NN>_tie_net``.
+
+11.6 Protection from the flow
+-----------------------------
+
+Every spare, every tie cell and every spare's tie net is ``dont_touch`` and
+fixed, so that no repair, resize, buffer removal or threshold swap reaches
+them. The threshold recovery after the clock tree and the ECO stage's power
+recovery skip spares by name as well. Spares are created after the scan
+stitch, so no chain takes one.
+
+The tree builder stops on a ``dont_touch`` flop whose clock pin it has to
+reconnect (ODB-0370). A spare flop's clock pin is tied low and lies on no
+clock net, so the builder never reaches it. Run P16 built the tree of a
+placed database whose 174 spare flops were all ``dont_touch`` without an
+error (release 1.1's netlist with stand-in revision ties), and every spare
+kept its master, place, orientation and connections, so the flops are
+``dont_touch`` like the other spares.
+
+The check of the constraints after detailed placement fails on any
+unclocked register and any unconstrained endpoint. The spare flops' tied
+clock and data pins are taken out of its lists by name, and no other pin
+is. The check still failed when the clock pin of one register of the design
+was tied low in a copy of run P11's placed database.
+
+11.7 Scan
+---------
+
+Spare flops are plain flops outside the chains. The floorplan and scan check
+lists them and the seven flops with an asynchronous clear or set (section
+9.3) as outside the chains and fails on any other flop that no chain holds.
+Their coverage cost is the number of flops left unscanned, 175 of 6,455 in
+run P11 (2.7%), of which 168 are spares. While a spare flop is unused its
+inputs are constant, and no fault of the design's logic goes untested
+because of it. A used spare flop is a register that the chains do not
+reach, so the faults of its input cone are seen only where its output meets
+a scanned register.
+
+11.8 Reports
+------------
+
+``scripts/spare_report.py`` reads a database and writes the list of spares
+for the block owner, with each cell's cluster, kind, function, master, place,
+orientation and state (free or used). It prints the count of each kind in
+every cluster and, for every register, the distance to the nearest free spare
+of each kind, with their median, 90th and 99th percentiles and maximum, and it
+fails when a register lies beyond the reach, when a free spare is not held by
+its own cluster's tie cell, or when a spare lies in the notch, a macro's halo
+or the trunk's band. The reach is a property of the base, so once a
+metal-only ECO has used spares the reach of those left is printed and not
+judged. The script failed, as it must, on a copy of run P11's placed
+database from which the four clusters round one point had been removed (up to
+207 registers beyond the reach) and one spare input had been left open. The
+list is committed as ``doc/spare_cells.csv``, whose first line names the
+database that it was written from.
+
+11.9 Results
+------------
+
+Run P11 took the 1.2 synthesis through placement, the clock tree and global
+routing with the spares, and run P12 took the same synthesis through the
+same stages with the same scripts, without them. Detailed routing was not run
+in either. Their figures are given below.
+
+=====================================================  ==============  ==============
+Figure                                                 P12           P11
+=====================================================  ==============  ==============
+Spare cells                                            none            1,176 in 84 clusters
+Standard cells after global routing                    67,401          68,441
+Utilization of the core after placement                54.2%           54.9%
+Utilization of the core after global routing           56.0%           56.7%
+Densities of the two parts after global routing        44.5%, 48.7%    45.3%, 49.5%
+SLVT share after global routing                        28.8%           28.9%
+``dsp_clk`` setup slack at SS after global routing     +1.5 ps         +1.3 ps
+Hold slack at FF after global routing                  +9.6 ps         +10.0 ps
+Global routing overflow                                0               0
+Global routing wire length                             391,939 µm      394,004 µm
+Flops outside the chains                               7               175
+=====================================================  ==============  ==============
+
+The spares are 1.72% of the cells and take 0.7 points of utilization. Setup
+slack moved by 0.2 ps and the wire length by 0.5%. In run P11 every spare
+kept its master, place, orientation, status and connections from placement
+through the clock tree and global routing, the four revision pairs passed
+their check after global routing, and every register lay within 12.80 µm of
+a free spare of each kind. Over the kinds, the 99th percentile was at most
+11.53 µm and the median at most 7.26 µm.

@@ -75,6 +75,9 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(FLOW_VARIANT)
 -include $(FLOORPLAN_DIR)/outline.mk
 
+# floorplan_pre.tcl keeps both tie cells of every metal revision bit from
+# the stage's dead-logic removal and tie-fanout repair.
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
@@ -86,6 +89,10 @@ export PLACE_DENSITY         ?= 0.62
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_guides.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
+
+# Spare cells, placed after global placement: every register lies within
+# this many um of a spare of each kind, centre to centre along x and y.
+export SPARE_REACH = 15
 
 # Hold inside the block reads some picoseconds worse in flat timing than
 # alone, so every hold repair aims 10 ps past zero.

@@ -1,6 +1,6 @@
 # =============================================================================
 # global_place.tcl
-# After global placement: region guides out, scan chains in
+# After global placement: guides out, scan chains and spares in
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -20,3 +20,6 @@ foreach blockage [$block getBlockages] {
 }
 
 source [file dirname [info script]]/scan_stitch.tcl
+
+# Spare cells after the chains, so that no chain takes a spare flop
+source [file dirname [info script]]/spare_cells.tcl

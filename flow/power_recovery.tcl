@@ -198,7 +198,7 @@ foreach {from to} {SL L L R} {
             set name [$instance getName]
             set master [$instance getMaster]
             if {[vt_flavour $master] ne $from || [dict exists $clock_cells $name]
-                || [dict exists $frozen $name] || [$instance isDoNotTouch]} {
+                || [dict exists $frozen $name] || [keeps_master $instance]} {
                 continue
             }
             set twin [twin_master $master $to]

@@ -15,6 +15,12 @@ proc vt_flavour {master} {
     return ""
 }
 
+# Spare cells and the metal revision's ties keep their masters, so that a
+# metal-only ECO finds them as they were placed.
+proc keeps_master {instance} {
+    expr {[$instance isDoNotTouch] || [regexp {^spare_c[0-9]+_} [$instance getName]]}
+}
+
 # Cell counts by flavour
 proc vt_counts {} {
     set counts [dict create SL 0 L 0 R 0]
@@ -64,7 +70,7 @@ proc recover_threshold_voltage {target_percent margin_ps} {
         }
         set candidates {}
         foreach instance [$block getInsts] {
-            if {[vt_flavour [$instance getMaster]] ne "SL"} {
+            if {[vt_flavour [$instance getMaster]] ne "SL" || [keeps_master $instance]} {
                 continue
             }
             set slack [output_slack $instance]

@@ -45,6 +45,7 @@ LEFT_PORTS = re.compile(r"^(apb_\w+|irq|dsp_clk|apb_clk|dsp_rst_n|apb_rst_n|scan
 
 # Scan
 CHAIN_COUNT = 8
+SPARE_FLOP = re.compile(r"^spare_c\d+_dff_\d+$")
 
 # Routing
 TOP_SIGNAL_LAYER = "M7"
@@ -376,6 +377,38 @@ def main():
     unchained = scan_flops - chained
     if unchained:
         fail(f"{len(unchained)} scan flops in no chain, such as {sorted(unchained)[0]}")
+
+    # Flops outside the chains: the spare flops, plain flops whose clock and
+    # data are tied low until a metal-only ECO uses one, and the flops with an
+    # asynchronous clear or set, which no ASAP7 scan flop has. Any other flop
+    # outside the chains fails.
+    spare_flops = []
+    clear_flops = []
+    for instance in instances:
+        master = instance.getMaster()
+        name = instance.getName()
+        if master.isBlock() or not master.isSequential() or name in scan_flops \
+                or master.getName().startswith("ICG"):
+            continue
+        inputs = {t.getName() for t in master.getMTerms()
+                  if t.getIoType() == "INPUT" and t.getSigType() not in ("POWER", "GROUND")}
+        if SPARE_FLOP.match(name):
+            spare_flops.append(name)
+        elif inputs - {"CLK", "D"}:
+            clear_flops.append(name)
+        else:
+            fail(f"{name} ({master.getName()}) is a flop outside the chains")
+    flop_count = len(scan_flops) + len(spare_flops) + len(clear_flops)
+    unscanned = len(spare_flops) + len(clear_flops)
+    print(f"outside the chains: {len(spare_flops)} spare flops, {len(clear_flops)} flops with"
+          f" an asynchronous clear or set")
+    if clear_flops:
+        print("  with a clear or set: " + ", ".join(sorted(clear_flops)))
+    if spare_flops:
+        print("  spare: " + ", ".join(sorted(spare_flops)))
+    if flop_count:
+        print(f"coverage cost: {unscanned} of {flop_count} flops unscanned"
+              f" ({100.0 * unscanned / flop_count:.2f}%), of which {len(spare_flops)} are spare")
 
     # -------------------------------------------------------------------------
     # Routing layers
