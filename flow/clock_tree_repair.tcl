@@ -371,6 +371,102 @@ proc hang_registers_on_leaves {} {
     puts "registers moved from inner tree buffers to leaves: $moved"
 }
 
+# Distant registers on buffers of their own
+# The tree builder hangs a register on the nearest leaf of its gate's tree,
+# however far that is. Where a gate's registers lie in two groups apart, the
+# smaller group ends up on the long wire of a leaf in the larger one. On E9
+# the eight tag registers of each held kernel word sat 60 um from their leaf
+# buffers and saw 57 ps of clock slew at TT, against at most 34 ps for every
+# register within 40 um. Registers beyond that reach are gathered by gating
+# domain into groups, and each group gets a tree buffer at its centre. The
+# buffer is driven by the net that drove the old leaf buffer, so that its
+# registers keep their depth in the tree.
+proc buffer_distant_registers {reach} {
+    set block  [ord::get_db_block]
+    set units  [$block getDefUnits]
+    set limit  [expr {$reach * $units}]
+    set master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+
+    # Distant registers by domain
+    set distant {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+            set register [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || ![$register isSequential] || [$register isBlock]
+                || [string match ICG* [$register getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+                dict lappend distant [clock_domain $net] [list $iterm $x $y]
+            }
+        }
+    }
+
+    # Groups within half the reach of their first register
+    set count 0
+    dict for {domain registers} $distant {
+        while {[llength $registers]} {
+            lassign [lindex $registers 0] first first_x first_y
+            set group {}
+            set rest {}
+            foreach entry $registers {
+                lassign $entry iterm x y
+                if {abs($x - $first_x) + abs($y - $first_y) <= $limit / 2} {
+                    lappend group $entry
+                } else {
+                    lappend rest $entry
+                }
+            }
+            set registers $rest
+
+            # Parent net of the leaf that held most of the group
+            set sum_x 0
+            set sum_y 0
+            set leaves {}
+            foreach entry $group {
+                lassign $entry iterm x y
+                incr sum_x $x
+                incr sum_y $y
+                dict incr leaves [[$iterm getNet] getName]
+            }
+            set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
+            set parent [[[[net_driver [$block findNet $leaf]] getInst] findITerm A] getNet]
+
+            # Buffer at the group's centre
+            set buffer [odb::dbInst_create $block $master "distant_clock_buffer_$count"]
+            set output [odb::dbNet_create $block "distant_clock_net_$count"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $output
+            set centre_x [expr {$sum_x / [llength $group]}]
+            set centre_y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] \
+                                [expr {$centre_y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            foreach entry $group {
+                set iterm [lindex $entry 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            puts [format "%s: %d registers from %s onto %s at (%.1f, %.1f), driven from %s" \
+                      $domain [llength $group] $leaf [$buffer getName] \
+                      [expr {$centre_x / double($units)}] [expr {$centre_y / double($units)}] \
+                      [$parent getName]]
+            incr count
+        }
+    }
+    puts "buffers for registers more than $reach um from their leaf: $count"
+}
+
 # Port budgets from the built tree
 # SDC_FILE is unset in this stage, so the constraints come by a name of the
 # project's own.
@@ -381,6 +477,7 @@ estimate_parasitics -placement
 trim_balancing_chains dsp_clk
 trim_balancing_chains apb_clk
 hang_registers_on_leaves
+buffer_distant_registers 40
 estimate_parasitics -placement
 
 # SRAM clocks, legalised beside their gates
