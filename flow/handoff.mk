@@ -31,7 +31,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
     chest.gds chest.lef chest_ss_min.lib chest_ss_max.lib chest_ff_min.lib chest_ff_max.lib \
     chest.v chest_lvs.v chest_rc0.spef \
     chest_func.sdc chest_shift.sdc chest_scan_chains.txt)
-HANDOFF_CHECKS := $(HANDOFF_WORK)/lef_check.ok $(HANDOFF_WORK)/liberty_check.ok \
+HANDOFF_CHECKS := $(HANDOFF_WORK)/lef_check.ok $(HANDOFF_WORK)/liberty_check.ok $(HANDOFF_WORK)/netlist_check.ok \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(mode)_$(corner).ok))
 
 # A session's output goes to its log, whose end is shown when it fails
@@ -45,7 +45,8 @@ HANDOFF_BLOCK = HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) DATABASE=$(HANDOFF_DATABASE
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "handoff: views in $(HANDOFF_DIR)"
 	@cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS)) | awk '{printf "  %-24s %12d bytes\n", $$9, $$5}'
-	@grep -h -E '^(LEF|LIBERTY) (PASS|FAIL)' $(HANDOFF_DIR)/lef_check.rpt $(HANDOFF_DIR)/liberty_check.rpt
+	@grep -h -E '^(LEF|LIBERTY|NETLIST) (PASS|FAIL)' $(HANDOFF_DIR)/lef_check.rpt $(HANDOFF_DIR)/liberty_check.rpt \
+	    $(HANDOFF_DIR)/netlist_check.rpt
 	@grep -h '^sdc_timing:' $(HANDOFF_LOGS)/sdc_check_*.log
 
 # -----------------------------------------------------------------------------
@@ -84,6 +85,16 @@ $(HANDOFF_DIR)/chest.gds: $(HANDOFF_DATABASE) | $(HANDOFF_FOLDERS)
 $(HANDOFF_DIR)/chest.v $(HANDOFF_DIR)/chest_lvs.v &: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/netlist.tcl | $(HANDOFF_FOLDERS)
 	DATABASE=$(HANDOFF_DATABASE) SIMULATION_NETLIST=$(HANDOFF_DIR)/chest.v LVS_NETLIST=$(HANDOFF_DIR)/chest_lvs.v \
 	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/netlist.tcl $(call handoff_log,netlist)
+
+# The simulation netlist must be the one that sign-off's gate simulation
+# ran, so make signoff comes first
+HANDOFF_SIGNOFF ?= build/signoff/chest
+
+$(HANDOFF_WORK)/netlist_check.ok: $(HANDOFF_DIR)/chest.v $(HANDOFF_SCRIPTS)/check_netlist.py
+	rm -f $@
+	python3 $(HANDOFF_SCRIPTS)/check_netlist.py --netlist $< --database $(HANDOFF_DATABASE) \
+	    --signoff $(HANDOFF_SIGNOFF) --report $(HANDOFF_DIR)/netlist_check.rpt
+	touch $@
 
 # The platform's rules give one SPEF for each of their RC models. The timing
 # reads model 0, the only one in the ASAP7 rules.
