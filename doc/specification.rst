@@ -1297,6 +1297,21 @@ buffers out while that brings the registers behind them nearer the mean,
 less a routing shift of 12.5% of the chain's delay (run C5), and hangs
 registers found on inner tree buffers on leaves.
 
+The tree builder hangs every register on the nearest leaf of its gate's
+tree, however far that leaf lies. Each held kernel word has 72 word
+registers beside the kernel memory's read data and eight tag registers
+about 60 µm away beside the address logic, and in release 1.1 the tags hung
+on two leaves of the word group and saw 57.0 ps of clock slew at TT against
+the limit of 60 ps (run S17). After the tree is built, the flow therefore
+gathers the registers that lie more than 40 µm from their leaf buffer into
+groups by gating domain and gives each group a BUFx12 at its centre. The
+buffer is driven by the net that drove the old leaf buffer, so that its
+registers keep their depth in the tree. On release 1.1's placed database
+this added four buffers, for the tags of both held words, ten access
+registers of the interpolator and one register of the kernel crossing, and
+after the ECO stage the worst clock slew at TT was 31.3 ps, the clock skew
+54.3 ps and the port-register skew 21.3 ps (run C6).
+
 11 Spare cells and metal revision
 ==================================
 

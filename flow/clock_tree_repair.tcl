@@ -375,12 +375,12 @@ proc hang_registers_on_leaves {} {
 # The tree builder hangs a register on the nearest leaf of its gate's tree,
 # however far that is. Where a gate's registers lie in two groups apart, the
 # smaller group ends up on the long wire of a leaf in the larger one. On E9
-# the eight tag registers of each held kernel word sat 60 um from their leaf
-# buffers and saw 57 ps of clock slew at TT, against at most 34 ps for every
-# register within 40 um. Registers beyond that reach are gathered by gating
-# domain into groups, and each group gets a tree buffer at its centre. The
-# buffer is driven by the net that drove the old leaf buffer, so that its
-# registers keep their depth in the tree.
+# the eight tag registers of each held kernel word sat 61 to 65 um from
+# their leaf buffers and saw up to 57 ps of clock slew at TT, against at most
+# 34 ps for every register within 40 um. Registers beyond that reach are
+# gathered by gating domain into groups, and each group gets a tree buffer
+# at its centre. The buffer is driven by the net that drove the old leaf
+# buffer, so that its registers keep their depth in the tree.
 proc buffer_distant_registers {reach} {
     set block  [ord::get_db_block]
     set units  [$block getDefUnits]
