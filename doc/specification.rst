@@ -1557,7 +1557,7 @@ same stages with the same scripts, without them. Detailed routing was not run
 in either. Their figures are given below.
 
 =====================================================  ==============  ==============
-Figure                                                 P12           P11
+Figure                                                 P12             P11
 =====================================================  ==============  ==============
 Spare cells                                            none            1,176 in 84 clusters
 Standard cells after global routing                    67,401          68,441

@@ -9,48 +9,60 @@ routed run by the sign-off command on extracted parasitics (worst hold of
 any corner). Area is the flow's design area of cells and macros. Overflow
 is global route's, and the DRC count is the detailed router's.
 
-=====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
-Run    Commit    Stage reached          WNS (ps)   TNS (ps)     Hold      Overflow    DRC    Area (um2)   Record
-=====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
-P1     (flow)    placement, 8 taps      -515.4     -453,126     n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P2     (flow)    placement, 8 taps      -901.8     -1,156,599   n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P3     (flow)    placement, 8 taps      -658.7     -729,589     n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P4     (flow)    placement, 8 taps      -599.2     -629,049     n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P5     (flow)    placement, 8 taps      -240.8     -12,663      n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P6     (flow)    placement, 8 taps      -14.0      -36.4        n/a       not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P7     5838396   placement, 8 taps      +0.7       0            -0.3      not routed  n/a    n/a          p01_scan_enable_and_synthesis.rst
-P8     226dd34   placement, 6 taps      -106.5     -166.7       -0.3      not routed  n/a    12,475       p08_six_taps.rst
-P9     ff22167   placement, 6 taps      -80.8      -252.9       -0.3      not routed  n/a    12,304       p08_six_taps.rst
-P10    6130bf9   placement, 6 taps      -3.7       -6.2         -0.3      not routed  n/a    12,344       p08_six_taps.rst
-R1     2c945dd   GDS, trial outline     -62.9      -264.1       -14.6     0           0      12,788       r1_first_route.rst, s02_signoff_on_r1.rst
-F1     2c945dd   GDS, full sign-off     -354.3     -5,790       +2.7      0           0      12,795       s03_first_full_signoff.rst
-F2     00e2f65   GDS, full sign-off     +27.3      0            -2.9      0           0      12,802       f2_trs_channel_and_trunk.rst
-E1     (flow)    ECO on F2, GDS         +33.7      0            +6.8      n/a         0      12,815       e1_eco_stage.rst
-E2     2f659af   ECO on F2, sign-off    +22.9      0            +7.0      n/a         0      12,816       e1_eco_stage.rst
-C1     (flow)    global route, on F2    +1.4       0            +8.2      0           n/a    12,803       c1_clock_tree_balance.rst
-C2     (flow)    clock tree, stopped    n/a        n/a          n/a       not routed  n/a    n/a          c1_clock_tree_balance.rst
-C3     (flow)    clock tree, stopped    n/a        n/a          n/a       not routed  n/a    n/a          c1_clock_tree_balance.rst
-C4     (flow)    global route, on F2    +2.0       0            +9.2      0           n/a    12,817       c1_clock_tree_balance.rst
-C5     ff8460f   global route, on F2    +2.0       0            +10.0     0           n/a    12,787       c1_clock_tree_balance.rst
-F3     ff8460f   GDS, sign-off timing   +34.4      0            -3.3      0           0      12,787       c1_clock_tree_balance.rst
-E3     ddb6247   ECO on F3, sign-off    +34.6      0            +3.1      n/a         0      12,813       e3_incremental_eco.rst
-F4     ddb6247   GDS, release run       n/a        n/a          n/a       0           0      12,787       s11_release_1_0.rst
-E4     ddb6247   ECO on F4, release     +34.6      0            +3.1      n/a         0      12,813       s11_release_1_0.rst
-B1     ddb6247   power on E3            n/a        n/a          n/a       n/a         n/a    12,813       b1_power_breakdown.rst
-E5     ddb6247   ECO router, on E3      n/a        n/a          n/a       n/a         2,120  n/a          e5_eco_first_pass.rst
-H1     ddb6247   ECO on F3, hold trial  +34.6      0            +9.6      n/a         0      n/a          h1_sram_hold.rst
-D1     ddb6247   DRC, 13 seeds on E3    n/a        n/a          n/a       n/a         0      n/a          d1_drc_coverage.rst
-F5     c9d4e49   GDS, 1.1 flow          +42.7      0            -0.3      0           0      12,873       f5_sram_gates_and_eco_rounds.rst
-E6     2fb8202   ECO on F5, one round   n/a        n/a          -1.6      n/a         0      n/a          f5_sram_gates_and_eco_rounds.rst
-E7     7e640ea   ECO on F5, two rounds  +6.9       0            +10.0     n/a         0      12,896       f5_sram_gates_and_eco_rounds.rst
-B2     7e640ea   power on E7            n/a        n/a          n/a       n/a         n/a    12,896       b2_power_sram_gates.rst
-F6     7e640ea   GDS, release run       +42.7      0            -0.3      0           0      12,873       s14_release_1_1_run.rst
-E8     7e640ea   ECO on F6, release     +6.9       0            +10.0     n/a         17,529 12,896       s14_release_1_1_run.rst
-E9     4ba16da   ECO on F5, sign-off    +6.9       0            +10.0     n/a         0      12,896       s14_release_1_1_run.rst
-F7     cfcdb3a   GDS, release run       +42.7      0            -0.3      0           0      12,873       s17_release_1_1.rst
-E10    cfcdb3a   ECO on F7, release     +6.9       0            +10.0     n/a         0      12,896       s17_release_1_1.rst
-D2     4ba16da   DRC, 43 seeds on E9    n/a        n/a          n/a       n/a         0      n/a          d2_drc_coverage_e9.rst
-=====  ========  =====================  =========  ===========  ========  ==========  =====  ===========  ====================================
+=====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
+Run    Commit    Stage reached          WNS (ps)   TNS (ps)     Hold      Overflow    DRC     Area (um2)   Record
+=====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
+P1     (flow)    placement, 8 taps      -515.4     -453,126     n/a       not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P2     (flow)    placement, 8 taps      -901.8     -1,156,599   n/a       not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P3     (flow)    placement, 8 taps      -658.7     -729,589     n/a       not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P4     (flow)    placement, 8 taps      -599.2     -629,049     n/a       not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P5     (flow)    placement, 8 taps      -240.8     -12,663      n/a       not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P6     (flow)    placement, 8 taps      -14.0      -36.4        n/a       not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P7     5838396   placement, 8 taps      +0.7       0            -0.3      not routed  n/a     n/a          p01_scan_enable_and_synthesis.rst
+P8     226dd34   placement, 6 taps      -106.5     -166.7       -0.3      not routed  n/a     12,475       p08_six_taps.rst
+P9     ff22167   placement, 6 taps      -80.8      -252.9       -0.3      not routed  n/a     12,304       p08_six_taps.rst
+P10    6130bf9   placement, 6 taps      -3.7       -6.2         -0.3      not routed  n/a     12,344       p08_six_taps.rst
+R1     2c945dd   GDS, trial outline     -62.9      -264.1       -14.6     0           0       12,788       r1_first_route.rst, s02_signoff_on_r1.rst
+F1     2c945dd   GDS, full sign-off     -354.3     -5,790       +2.7      0           0       12,795       s03_first_full_signoff.rst
+F2     00e2f65   GDS, full sign-off     +27.3      0            -2.9      0           0       12,802       f2_trs_channel_and_trunk.rst
+E1     (flow)    ECO on F2, GDS         +33.7      0            +6.8      n/a         0       12,815       e1_eco_stage.rst
+E2     2f659af   ECO on F2, sign-off    +22.9      0            +7.0      n/a         0       12,816       e1_eco_stage.rst
+C1     (flow)    global route, on F2    +1.4       0            +8.2      0           n/a     12,803       c1_clock_tree_balance.rst
+C2     (flow)    clock tree, stopped    n/a        n/a          n/a       not routed  n/a     n/a          c1_clock_tree_balance.rst
+C3     (flow)    clock tree, stopped    n/a        n/a          n/a       not routed  n/a     n/a          c1_clock_tree_balance.rst
+C4     (flow)    global route, on F2    +2.0       0            +9.2      0           n/a     12,817       c1_clock_tree_balance.rst
+C5     ff8460f   global route, on F2    +2.0       0            +10.0     0           n/a     12,787       c1_clock_tree_balance.rst
+F3     ff8460f   GDS, sign-off timing   +34.4      0            -3.3      0           0       12,787       c1_clock_tree_balance.rst
+E3     ddb6247   ECO on F3, sign-off    +34.6      0            +3.1      n/a         0       12,813       e3_incremental_eco.rst
+F4     ddb6247   GDS, release run       n/a        n/a          n/a       0           0       12,787       s11_release_1_0.rst
+E4     ddb6247   ECO on F4, release     +34.6      0            +3.1      n/a         0       12,813       s11_release_1_0.rst
+B1     ddb6247   power on E3            n/a        n/a          n/a       n/a         n/a     12,813       b1_power_breakdown.rst
+E5     ddb6247   ECO router, on E3      n/a        n/a          n/a       n/a         2,120   n/a          e5_eco_first_pass.rst
+H1     ddb6247   ECO on F3, hold trial  +34.6      0            +9.6      n/a         0       n/a          h1_sram_hold.rst
+D1     ddb6247   DRC, 13 seeds on E3    n/a        n/a          n/a       n/a         0       n/a          d1_drc_coverage.rst
+F5     c9d4e49   GDS, 1.1 flow          +42.7      0            -0.3      0           0       12,873       f5_sram_gates_and_eco_rounds.rst
+E6     2fb8202   ECO on F5, one round   n/a        n/a          -1.6      n/a         0       n/a          f5_sram_gates_and_eco_rounds.rst
+E7     7e640ea   ECO on F5, two rounds  +6.9       0            +10.0     n/a         0       12,896       f5_sram_gates_and_eco_rounds.rst
+B2     7e640ea   power on E7            n/a        n/a          n/a       n/a         n/a     12,896       b2_power_sram_gates.rst
+F6     7e640ea   GDS, release run       +42.7      0            -0.3      0           0       12,873       s14_release_1_1_run.rst
+E8     7e640ea   ECO on F6, release     +6.9       0            +10.0     n/a         17,529  12,896       s14_release_1_1_run.rst
+E9     4ba16da   ECO on F5, sign-off    +6.9       0            +10.0     n/a         0       12,896       s14_release_1_1_run.rst
+F7     cfcdb3a   GDS, release run       +42.7      0            -0.3      0           0       12,873       s17_release_1_1.rst
+E10    cfcdb3a   ECO on F7, release     +6.9       0            +10.0     n/a         0       12,896       s17_release_1_1.rst
+D2     4ba16da   DRC, 43 seeds on E9    n/a        n/a          n/a       n/a         0       n/a          d2_drc_coverage_e9.rst
+P11    (flow)    global route, spares   +1.3       0            +10.0     0           n/a     n/a          f8_release_1_2_base.rst
+P12    (flow)    global route, none     +1.5       0            +9.6      0           n/a     n/a          f8_release_1_2_base.rst
+P13    (flow)    floorplan, LVT ties    n/a        n/a          n/a       not routed  n/a     n/a          f8_release_1_2_base.rst
+P14    (flow)    floorplan, LVT ties    n/a        n/a          n/a       not routed  n/a     n/a          f8_release_1_2_base.rst
+P15    (flow)    floorplan, RVT ties    n/a        n/a          n/a       not routed  n/a     n/a          f8_release_1_2_base.rst
+P16    (flow)    clock tree, 1.1 cells  n/a        n/a          n/a       not routed  n/a     n/a          f8_release_1_2_base.rst
+P17    (flow)    placement, tied clock  n/a        n/a          n/a       not routed  n/a     n/a          f8_release_1_2_base.rst
+C6     c1220e4   ECO on F5 placement    +2.8       0            +8.8      0           0       n/a          f8_release_1_2_base.rst
+F8     028c050   GDS, 1.2 working       +23.2      0            -0.2      0           0       13,006       f8_release_1_2_base.rst
+E11    028c050   ECO on F8, 10 ps       +0.3       0            +7.2      n/a         0       13,021       f8_release_1_2_base.rst
+E12    eaa1cba   ECO on F8, sign-off    +21.9      0            +7.3      n/a         0       13,020       f8_release_1_2_base.rst
+B3     eaa1cba   power on E12           n/a        n/a          n/a       n/a         n/a     13,020       f8_release_1_2_base.rst
+=====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
 first commit, so they have no commit of their own. Their hold and area were
@@ -65,7 +77,19 @@ alone (S13). E8's DRC count is the sign-off routing check's (S14), since the
 ECO's own scratch routing ended with none. F7's and E10's DEFs equal F5's
 and E9's, so their figures are those of F5 and of S17 on E10.
 
+P11 to P17 ran the spare and revision tie scripts before their commit
+62a4437, from the 1.2 synthesis (P16 from release 1.1's netlist with
+stand-in ties), and their slack is the flow's own report at global route.
+C6 ran the clock step of commit c1220e4 on F5's placed database through
+routing and release 1.1's ECO stage, and its figures are the sign-off
+command's clocks and slack groups alone. F8's and E11's slack is the flow's
+own final report, and E11 was not signed off. E12's figures are those of
+sign-off run S20.
+
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
-``runs/f1_final.png``, ``runs/f2_final.png``, ``runs/e2_final.png`` and
-``runs/e3_final.png`` are drawn by ``scripts/layout_picture.tcl``, and
-``runs/f2_congestion.png`` is the flow's own congestion map of F2.
+``runs/f1_final.png``, ``runs/f2_final.png``, ``runs/e2_final.png``,
+``runs/e3_final.png`` and ``runs/e9_final.png`` are drawn by
+``scripts/layout_picture.tcl``, and ``runs/e12_final.png`` by the same script
+with ``SPARES=1``, which draws the spare clusters in green and the revision
+ties in the second highlight colour. ``runs/f2_congestion.png`` is the flow's
+own congestion map of F2.

@@ -13,7 +13,7 @@ Run    Command                                                          Time    
 F7     ``make signoff THREADS=8``: synthesis to GDS                     85 min 8 s in all      flow ends with a GDS
 E10    the same command: ECO stage on F7                                (within the above)     2 rounds, 0 failing endpoints
 S17    the same command: own checks and ``signoff run``, 8 threads      (within the above)     own checks PASS, SIGNOFF PASS
-(none) ``make handoff -j 4 THREADS=4``                                  3 min 9 s              every read-back PASS
+n/a    ``make handoff -j 4 THREADS=4``                                  3 min 9 s              every read-back PASS
 S18    ``signoff run signoff/chest.toml --release -j 6``                15 min 37 s            SIGNOFF PASS
 S19    ``signoff run signoff/chest.toml --record -j 4``                 14 min 58 s            SIGNOFF PASS
 =====  ===============================================================  =====================  ==========================

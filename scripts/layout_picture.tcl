@@ -5,7 +5,8 @@
 
 # Usage: DATABASE=x.odb PICTURE=y.png openroad -no_init -exit scripts/layout_picture.tcl
 # The picture is drawn by the GUI without a window, as the flow's own
-# final report does.
+# final report does. With SPARES=1 the spare cells are drawn in the first
+# highlight colour and the revision ties in the second.
 
 read_db $::env(DATABASE)
 
@@ -19,6 +20,10 @@ set view {
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+    select -type Inst -name spare_c* -highlight 0
+    select -type Inst -name *u_metal_revision* -highlight 1
+  }
   save_image -resolution 0.25 $::env(PICTURE)
 }
 gui::show $view false
