@@ -348,3 +348,101 @@ covers each.
      - floorplan check on the release 1.1 build
      - pass on E9: 56.2% routed, densities 44.8% in the lower half and
        49.0% in the upper-left quarter
+
+============================
+5 Release 1.2 plan review
+============================
+
+The plan of release 1.2, spare cells, a metal revision field and a tested
+metal-only ECO stage at the same function, was read once against the
+requirements, the release 1.1 design and the sign-off command's rules for
+frozen layers and equivalence. The findings are listed below with the fix
+taken into the plan and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - K1
+     - The unused tie of each revision bit has an open output. Dead-logic
+       removal at the floorplan stage can delete it, and the tie-fanout
+       repair replaces the used tie with a new cell beside its load. The
+       base then holds one tie a bit, and a metal-only change of the
+       revision needs a new cell.
+     - high
+     - Both ties of every bit are kept through synthesis, marked
+       ``dont_touch`` before the floorplan stage and placed in fixed pairs
+       by script. An own check finds every bit's partner tie in the final
+       database.
+     - runs P13 and P14 (LVT ties without and with the mark), P11, and
+       ``scripts/check_revision_ties.py`` in the project's own checks
+     - P13 lost all eight ties, P14 kept all eight. The check passed on
+       E12 (metal revision 0) and failed on a copy of P11 with one tie
+       removed
+   * - K2
+     - The four-state reset simulation compiles the RTL with the clock
+       gate's model alone, so a wrapper that instantiates tie cells stops
+       it. A wrapper with no procedure would be held to toggle coverage,
+       and tie outputs never toggle.
+     - high
+     - The reset simulation writes plain models of both tie cells at run
+       time. The sign-off command's coverage check counts no point in the
+       wrapper, and an exclusion of it fails as matching nothing, so none
+       is listed.
+     - ``make reset-xcheck``, and the coverage check with and without an
+       exclusion of ``metal_revision``
+     - XCHECK PASS with the models, and FAIL (unknown module) without
+       them. Coverage passes without the exclusion (lines 98.7%, branches
+       97.4%) and fails with it
+   * - K3
+     - With only the frozen table and the synthesized netlist changed, the
+       ECO's sign-off configuration still names the base RTL and the base
+       ``kernel_rewrite`` case, which expects metal revision 0, so the
+       ``rtl`` and ``gatesim`` checks fail on the ECO's layout.
+     - high
+     - The ECO's RTL, model and generator change is a patch that the stage
+       applies to a copy, whose generator writes ``kernel_rewrite``. The
+       stage's own configuration names the copy's design file and the
+       resynthesized netlist, and freezes the base layers, pins and outline.
+     - ``signoff/chest_eco_metal.toml`` on the ECO test ``revision_m1``
+       (run M1)
+     - ``rtl``, ``gatesim``, ``bench`` and ``equiv`` pass on M1 with the
+       copy's RTL and case. ``record`` is open until M1 is repeated on the
+       release base
+   * - K4
+     - Resynthesis maps onto the whole library with new gate and net
+       names, so copying the changed registers' fan-in cones copies whole
+       pipeline stages, far more than the spares within reach. Resynthesis
+       of the 1.2 RTL also mapped 127 cells differently in modules whose RTL
+       did not change.
+     - medium
+     - Nets of the base proved equal or complementary to nets of the new
+       logic are reused, and only the rest is mapped, onto the spares' cell
+       types alone. The stage counts the spares that the change needs
+       within reach and stops before routing when too few are free.
+     - ``make eco-metal`` on ``revision_m1`` (run M1), and a run with the
+       reach cut to 4 µm
+     - M1 reused base nets for all but 9 gates and one flip-flop, 10 of
+       1,092 spares. The short-reach run stopped with its count and changed
+       nothing
+   * - K5
+     - All but 49 ``dsp_clk`` registers sit behind unit clock gates, which
+       ``equiv`` proves as enables, so a spare flop on the ungated clock
+       differs whenever a gate is closed. A scan flop left out of the
+       chains fails the scan check.
+     - high
+     - Spare flops are plain flops with tied clocks, outside the chains and
+       listed so by the floorplan and scan check. A used spare flop's clock
+       pin moves onto the gated clock net of its register's domain and
+       unit, and the stage reports slew and skew on every clock net that it
+       loads.
+     - floorplan and scan check on E12, and run M1
+     - 175 flops outside the chains on E12, 168 of them spares. M1's spare
+       flop took a leaf net of the response gate's ``apb_clk`` tree (slew
+       11.8 to 16.3 ps at TT), and ``equiv`` passed
