@@ -998,10 +998,15 @@ SLVT cells stay at or below 32% of all cells. LVT and RVT cells are not
 restricted. Cell leakage stays at or below 0.15 mW at TT, without the SRAM
 views' fixed 0.645 mW. After routing, the ECO stage swaps cells with setup
 slack to a higher threshold, SLVT first, only to a master of the same
-footprint so that no wire moves. It keeps 10 ps of setup slack at SS and the
-hold slack it found, and leaves the clock tree's cells as they are. On run
-E7 it left 583 SLVT cells (0.9%), and cell leakage was 0.041 mW at TT and
-0.344 mW at SS (run B2).
+footprint so that no wire moves. It keeps 37 ps of setup slack at SS, or
+the worst slack before the swaps where that is lower, and the hold slack it
+found, and leaves the clock tree's cells as they are. The 37 ps is the
+margin that a metal-only change asks for (run M1, Metal-Only ECO note,
+section 5). Release 1.1 kept 10 ps, and on run E7 left 583 SLVT cells
+(0.9%), with cell leakage at 0.041 mW at TT and 0.344 mW at SS (run B2). On
+the 1.2 base the floor was the worst slack before the swaps, 23.2 ps, and
+run E12 left 1,034 SLVT cells (1.5%), with cell leakage at 0.046 mW at TT
+and 0.368 mW at SS, the spares included (run B3).
 
 9.5 Power breakdown
 -------------------

@@ -96,7 +96,8 @@ database (specification section 11.1); the spare clusters with their
 reach, list and report (sections 11.2 to 11.9, `doc/spare_cells.csv`); the
 metal-only ECO stage and its test `eco/revision_m1` on E12 (run M1,
 `doc/metal_eco.rst`); the threshold recovery's setup floor raised from
-10 ps to the 37 ps that M1's cost asks for (25 ps on E12); the cause of 1.1's 57.0 ps clock slew
+10 ps to the 37 ps that M1's cost asks for (25 ps on E12, where the worst
+slack before the swaps, 23.2 ps, set the floor with either margin); the cause of 1.1's 57.0 ps clock slew
 and its fix at the tree, 30.7 ps on E12 (specification section 10.5); and
 a check that the hand-off `chest.v` is the netlist that the sign-off gate
 simulation ran (`make handoff`).
