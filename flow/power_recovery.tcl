@@ -14,10 +14,10 @@ set database [ord::get_db]
 # Setup slack after the swaps stays at or above the margin, in ps at the slow
 # corner, or at the worst slack before them where that is lower. Hold slack
 # stays at or above zero, or at its value before the swaps. The margin is
-# what a metal-only ECO may add to a path that it taps: a spare within the
-# spare reach of 15 um loads a base net with about 3.5 fF of wire and pin,
-# which costs a drive-1 gate about 22 ps at SS (specification section 11.4).
-set setup_margin 25
+# what a metal-only ECO may add to a path through a net that it reads: its
+# test change made the read nets' own loads up to 36.5 ps later at SS (run
+# M1), so the swaps leave 37 ps.
+set setup_margin 37
 set setup_floor  [expr {min($setup_margin, [sta::worst_slack -max])}]
 set hold_floor   [expr {min(0.0, [sta::worst_slack -min])}]
 puts [format "power recovery: setup floor %.1f ps, hold floor %.1f ps" $setup_floor $hold_floor]
