@@ -121,6 +121,34 @@ Slot energy at 30 kHz, without stated power                    934 nJ     927 nJ
 The 25 ps floor left 1,034 SLVT cells against 583 in 1.1, which draw
 0.012 mW of the cell leakage at TT.
 
+The ECO stage with the 37 ps floor (run E13)
+============================================
+
+After run M1 gave the margin that a metal-only change asks for, E13 repeated
+the ECO stage with the recovery's floor at 37 ps (commit 790bc5c), and S21
+signed it off with ``make signoff THREADS=8``. The worst slack before the
+swaps was again the lower figure::
+
+    power recovery: setup floor 23.2 ps, hold floor -3.5 ps
+    Vt share: SLVT 1034 (1.5%), LVT 15417, RVT 52172 of 68623 cells
+    SIGNOFF PASS chest: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of S21 equals S20's (setup +21.9 ps, hold +7.3 ps, 39.05 mW,
+slew 30.7 ps, skew 70.7 ps, 68,623 cells), and the project's own checks
+passed again.
+
+``make handoff -j 4 THREADS=4`` then built the views of E13, and every
+read-back passed::
+
+    LEF PASS
+    LIBERTY PASS
+    NETLIST PASS
+    sdc_timing: build/handoff/chest_func.sdc at slow, 440 slacks, 0 differences
+
+The LEF is byte for byte that of release 1.1, so the pins and outline are
+unchanged, and the simulation netlist equals the one that S21's gate
+simulation ran.
+
 Earlier runs of this step
 =========================
 

@@ -65,6 +65,7 @@ B3     eaa1cba   power on E12           n/a        n/a          n/a       n/a   
 M0     (flow)    metal ECO, P11 route   n/a        n/a          n/a       n/a         0       n/a          m1_metal_eco_test.rst
 M1     (flow)    metal ECO on E12       +21.9      0            +7.3      n/a         0       13,020       m1_metal_eco_test.rst
 M2     (flow)    frozen fault on M1     n/a        n/a          n/a       n/a         n/a     n/a          m1_metal_eco_test.rst
+E13    790bc5c   ECO on F8, sign-off    +21.9      0            +7.3      n/a         0       13,020       f8_release_1_2_base.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -87,7 +88,7 @@ C6 ran the clock step of commit c1220e4 on F5's placed database through
 routing and release 1.1's ECO stage, and its figures are the sign-off
 command's clocks and slack groups alone. F8's and E11's slack is the flow's
 own final report, and E11 was not signed off. E12's figures are those of
-sign-off run S20. M0 to M2 ran the metal-only ECO stage before its commit,
+sign-off run S20, and E13's those of S21. M0 to M2 ran the metal-only ECO stage before its commit,
 and M1's slack is the sign-off command's on its result.
 
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,

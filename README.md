@@ -41,7 +41,9 @@ Release 1.0 is commit ddb6247 and was signed off by its own release run
 Each measured figure names the run and commit that made it. The runs are
 listed in `runs/runs.rst`. For release 1.2, F8, E12 and S20 ran in the
 working checkout, with the scripts of commit eaa1cba, and B3 is the power
-breakdown on E12 (`runs/f8_release_1_2_base.rst`). For release 1.0, F4, E4 and S11 are its release
+breakdown on E12 (`runs/f8_release_1_2_base.rst`). E13 repeated the ECO
+stage with the recovery floor of commit 790bc5c, and its sign-off run S21
+gave the same figures as S20. For release 1.0, F4, E4 and S11 are its release
 run on a clean checkout (S9 on E3 gave the same figures). For release 1.1,
 F7, E10, S17, S18 and S19 are its release run on a clean checkout of
 cfcdb3a. E10's DEF equals that of E9, the ECO stage of commit 4ba16da in the
@@ -203,7 +205,7 @@ It runs the model's unit tests, regenerates the cases and compares them with
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It took 12 minutes 4 seconds on a clean checkout of commit 4935295 with
+It took 9 minutes 0 seconds on a clean checkout of commit 6164185 with
 an empty HOME and `THREADS=6`, while other runs shared the machine.
 
 ## Repository
