@@ -1300,7 +1300,18 @@ after the registers' mean arrival in run S4, against the sign-off window of
 5% of the period (44.45 ps). After the tree is built, the flow takes chain
 buffers out while that brings the registers behind them nearer the mean,
 less a routing shift of 12.5% of the chain's delay (run C5), and hangs
-registers found on inner tree buffers on leaves.
+registers found on inner tree buffers on leaves. The mean of a group can
+hide an early gating domain behind a later one: on the placement of
+release 1.2 the trim took three buffers out ahead of the Gold generator's
+clock gate, its 190 registers arrived 41.6 ps before the registers' mean
+once routed, and the clock skew rose to 70.7 ps (run E13). A chain buffer
+therefore also stays where taking it out would leave any gating domain
+behind it more than 10 ps before the others' mean, after the routing
+shift. On the same placement, with the flow's estimate after the tree, the
+Gold generator's registers then arrive 1.4 ps after the mean against
+46.3 ps before it, and the spread of all ``dsp_clk`` register arrivals
+falls from 87.7 to 58.2 ps (trial run T1). The stage prints each gating
+domain's mean arrival after these steps.
 
 The tree builder hangs every register on the nearest leaf of its gate's
 tree, however far that leaf lies. Each held kernel word has 72 word

@@ -183,13 +183,24 @@ proc report_sram_clocks {} {
 # the registers behind one nearer the others' mean less the routing shift of
 # the chain below it.
 set ::chain_routing_shift 0.125
+# On E12 and E13 the trim took three buffers out ahead of the Gold
+# generator's clock gate, since later registers behind the same buffers
+# pulled the group's mean up, and its 190 registers arrived 41.6 ps before
+# the registers' mean once routed, which set the block's clock skew (70.7 ps
+# against 56.3 ps in release 1.1). A buffer is therefore also judged by the
+# earliest gating domain behind it, which may end at most this far before
+# the others' mean.
+set ::chain_domain_tolerance 10.0
 
+# Each register behind a net, with the clock gate nearest above it (its
+# gating domain), or the empty name where it has none below the net.
 proc registers_behind {net} {
     set found {}
-    set frontier [list $net]
+    set frontier [list [list $net {}]]
     while {[llength $frontier]} {
         set next {}
-        foreach net $frontier {
+        foreach item $frontier {
+            lassign $item net domain
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     continue
@@ -197,13 +208,17 @@ proc registers_behind {net} {
                 set instance [$iterm getInst]
                 set master [[$instance getMaster] getName]
                 if {[string match BUF* $master] || [string match ICG* $master]} {
+                    set below $domain
+                    if {[string match ICG* $master]} {
+                        set below [$instance getName]
+                    }
                     foreach output [$instance getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
+                            lappend next [list [$output getNet] $below]
                         }
                     }
                 } else {
-                    dict set found [$instance getName] 1
+                    dict set found [$instance getName] $domain
                 }
             }
         }
@@ -212,30 +227,51 @@ proc registers_behind {net} {
     return $found
 }
 
+# The registers behind a chain buffer against all others: the mean arrival
+# of the group less the others' mean, then the same for each gating domain
+# of the group, as a dictionary from domain to excess.
 proc chain_excess {clock chain_buffer} {
     set behind [registers_behind [[$chain_buffer findITerm Y] getNet]]
     set inside 0.0
     set inside_count 0
     set outside 0.0
     set outside_count 0
+    set domain_sum {}
+    set domain_count {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set instance [[sta::sta_to_db_pin $pin] getInst]
         if {[[$instance getMaster] isBlock]} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
-        if {[dict exists $behind [$instance getName]]} {
+        set name [$instance getName]
+        if {[dict exists $behind $name]} {
             set inside [expr {$inside + $arrival}]
             incr inside_count
+            set domain [dict get $behind $name]
+            dict set domain_sum $domain [expr {[dict_value $domain_sum $domain] + $arrival}]
+            dict set domain_count $domain [expr {[dict_value $domain_count $domain] + 1}]
         } else {
             set outside [expr {$outside + $arrival}]
             incr outside_count
         }
     }
     if {$inside_count == 0 || $outside_count == 0} {
-        return 0.0
+        return [list 0.0 {}]
     }
-    return [expr {$inside / $inside_count - $outside / $outside_count}]
+    set outside_mean [expr {$outside / $outside_count}]
+    set domains {}
+    dict for {domain sum} $domain_sum {
+        dict set domains $domain [expr {$sum / [dict get $domain_count $domain] - $outside_mean}]
+    }
+    return [list [expr {$inside / $inside_count - $outside_mean}] $domains]
+}
+
+proc dict_value {dictionary key} {
+    if {[dict exists $dictionary $key]} {
+        return [dict get $dictionary $key]
+    }
+    return 0
 }
 
 proc chain_end_arrival {chain_buffer} {
@@ -266,7 +302,7 @@ proc trim_balancing_chains {clock} {
         }
         set removed NULL
         foreach candidate $chain_buffers {
-            set excess [chain_excess $clock $candidate]
+            lassign [chain_excess $clock $candidate] excess domains
             set input [get_property [sta::find_pin [$candidate getName]/A] arrival_max_rise]
             set output [get_property [sta::find_pin [$candidate getName]/Y] arrival_max_rise]
             set step [expr {$output - $input}]
@@ -282,10 +318,28 @@ proc trim_balancing_chains {clock} {
             set shift [expr {$::chain_routing_shift * ([chain_end_arrival $candidate] - $chain_start)}]
             puts [format "%s: registers behind %s %.1f ps from the others' mean, routing shift %.1f ps, step %.1f ps" \
                       $clock [$candidate getName] $excess $shift $step]
-            if {$step <= 2 * ($excess + $shift)} {
-                set removed $candidate
-                break
+            if {$step > 2 * ($excess + $shift)} {
+                continue
             }
+            # The mean of a group can hide an early gating domain behind a
+            # later one: no buffer is taken out that would leave one domain
+            # behind it earlier than the others' mean, after the routing
+            # shift, by more than the trim's tolerance.
+            set earliest ""
+            set earliest_excess 0.0
+            dict for {domain domain_excess} $domains {
+                if {$earliest eq "" || $domain_excess < $earliest_excess} {
+                    set earliest $domain
+                    set earliest_excess $domain_excess
+                }
+            }
+            if {$earliest_excess + $shift - $step < -$::chain_domain_tolerance} {
+                puts [format "%s: %s kept, registers behind gate %s %.1f ps from the others' mean" \
+                          $clock [$candidate getName] [expr {$earliest eq "" ? "(none)" : $earliest}] $earliest_excess]
+                continue
+            }
+            set removed $candidate
+            break
         }
         if {$removed eq "NULL"} {
             puts "$clock: $trimmed balancing buffers taken out"
@@ -304,6 +358,47 @@ proc trim_balancing_chains {clock} {
         incr trimmed
         estimate_parasitics -placement
     }
+}
+
+# The mean clock arrival of each gating domain, against the clock's mean,
+# with the spread of all register arrivals on this stage's estimate.
+proc report_domain_arrivals {clock} {
+    set root [[ord::get_db_block] findNet $clock]
+    set domain_of [registers_behind $root]
+    set sums {}
+    set counts {}
+    set all 0.0
+    set count 0
+    set low ""
+    set high ""
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set instance [[sta::sta_to_db_pin $pin] getInst]
+        if {[[$instance getMaster] isBlock] || ![dict exists $domain_of [$instance getName]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        set domain [dict get $domain_of [$instance getName]]
+        dict set sums $domain [expr {[dict_value $sums $domain] + $arrival}]
+        dict set counts $domain [expr {[dict_value $counts $domain] + 1}]
+        set all [expr {$all + $arrival}]
+        incr count
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+    }
+    if {$count == 0} {
+        puts "$clock: no registers found behind the clock's source net"
+        return
+    }
+    set mean [expr {$all / $count}]
+    set rows {}
+    dict for {domain sum} $sums {
+        lappend rows [list [expr {$sum / [dict get $counts $domain] - $mean}] [dict get $counts $domain] \
+                          [expr {$domain eq "" ? "(no gate)" : $domain}]]
+    }
+    foreach row [lsort -real -index 0 $rows] {
+        puts [format "%s domain %s: %d registers, %+.1f ps from the mean" $clock [lindex $row 2] [lindex $row 1] [lindex $row 0]]
+    }
+    puts [format "%s: %d registers, arrivals %.1f to %.1f ps, spread %.1f ps" $clock $count $low $high [expr {$high - $low}]]
 }
 
 # Registers on inner tree buffers
@@ -479,6 +574,8 @@ trim_balancing_chains apb_clk
 hang_registers_on_leaves
 buffer_distant_registers 40
 estimate_parasitics -placement
+report_domain_arrivals dsp_clk
+report_domain_arrivals apb_clk
 
 # SRAM clocks, legalised beside their gates
 join_sram_clocks

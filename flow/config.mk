@@ -95,8 +95,13 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/detail_place.tcl
 export SPARE_REACH = 15
 
 # Hold inside the block reads some picoseconds worse in flat timing than
-# alone, so every hold repair aims 10 ps past zero.
-export HOLD_SLACK_MARGIN = 10
+# alone, and a metal-only ECO asks the base to keep 12 ps of hold slack at
+# FF (Cornwallite-CHEST Metal-Only ECO, section 5). Routing and extraction
+# took 2.7 ps of the repairs' 10 ps aim in run E12, so every hold repair
+# aims 15 ps past zero. At global route this cost 1,258 hold buffers more
+# than a 10 ps aim, and no setup slack (trial runs T1 and T2 on the
+# placement of F8).
+export HOLD_SLACK_MARGIN = 15
 
 # -----------------------------------------------------------------------------
 # Clock tree

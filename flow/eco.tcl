@@ -147,11 +147,8 @@ proc signal_nets {block} {
     return $nets
 }
 
-proc write_names {path names} {
-    set file [open $path w]
-    puts -nonewline $file [join [concat $names {{}}] \n]
-    close $file
-}
+# Scratch-session routing and splicing, shared with the metal-only ECO
+source $::env(CHEST_FLOW_DIR)/eco_splice.tcl
 
 # Repair rounds
 # A round repairs on the extracted parasitics, routes the changed nets again

@@ -113,7 +113,7 @@ $(METAL_STAGE)/edits.txt: $(METAL_STAGE)/difference.json $(METAL_SCRIPTS)/select
 
 eco-metal-select: $(METAL_STAGE)/edits.txt
 
-$(METAL_RESULTS)/6_final.gds: $(METAL_STAGE)/edits.txt $(METAL_SCRIPTS)/apply.tcl flow/eco_route.py
+$(METAL_RESULTS)/6_final.gds: $(METAL_STAGE)/edits.txt $(METAL_SCRIPTS)/apply.tcl flow/eco_splice.tcl flow/eco_route.py
 	mkdir -p $(METAL_RESULTS)
 	cp $(METAL_BASE)/6_final.sdc $(METAL_RESULTS)/5_route.sdc
 	ECO_METAL_INPUT=$(abspath $(METAL_BASE)/6_final.odb) ECO_METAL_EDITS=$(abspath $<) \

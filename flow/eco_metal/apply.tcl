@@ -23,11 +23,8 @@ set ::clock_tree_built 1
 source $::env(CHEST_SDC_FILE)
 source $::env(SET_RC_TCL)
 
-proc write_names {path names} {
-    set file [open $path w]
-    puts -nonewline $file [join [concat $names {{}}] \n]
-    close $file
-}
+# Scratch-session routing and splicing, shared with the timing ECO
+source $::env(CHEST_FLOW_DIR)/eco_splice.tcl
 
 # -----------------------------------------------------------------------------
 # Base counts
@@ -126,128 +123,14 @@ global_route -end_incremental
 # -----------------------------------------------------------------------------
 
 # flow/eco_route.py routes the touched nets from this DEF and these guides,
-# with every other routed net held as fixed special wiring, and writes their
-# wiring back. Held nets whose wires come too near a touched cell, or that
-# the router's remaining violations name, are routed as well, in up to three
-# rounds.
+# with every other routed net held as fixed special wiring, and their wiring
+# is written back (eco_splice.tcl). Held nets whose wires come too near a
+# touched cell, or that the router's remaining violations name, are routed
+# as well, in up to three rounds.
 set scratch $::env(OBJECTS_DIR)/eco_metal_route
-file mkdir $scratch
-write_def $scratch/patched.def
-write_guides $scratch/patched.guide
-write_names $scratch/changed_nets.txt  $touched_nets
-write_names $scratch/changed_cells.txt $touched_cells
-
-set released {}
-for {set round 1} {1} {incr round} {
-    write_names $scratch/released_nets.txt $released
-    file delete -force $scratch/status.txt $scratch/wiring.txt
-    exec $::env(OPENROAD_EXE) -python -exit -no_splash -threads $::env(NUM_CORES) \
-        $::env(CHEST_FLOW_DIR)/eco_route.py -- \
-        --def $scratch/patched.def --guides $scratch/patched.guide \
-        --nets $scratch/changed_nets.txt \
-        --cells $scratch/changed_cells.txt --release $scratch/released_nets.txt \
-        --drc $::env(REPORTS_DIR)/eco_metal_route_drc.rpt --wiring $scratch/wiring.txt \
-        --status $scratch/status.txt --threads $::env(NUM_CORES) >@ stdout 2>@ stderr
-    set status [dict create violations {} open {} release {} route {}]
-    set file [open $scratch/status.txt]
-    foreach line [split [read $file] \n] {
-        set fields [split $line " "]
-        if {[llength $fields] == 2} {
-            dict lappend status [lindex $fields 0] [lindex $fields 1]
-        }
-    }
-    close $file
-    set violations [dict get $status violations]
-    set more [lsort -unique [concat $released [dict get $status release]]]
-    if {$violations == 0 || $round == 3 || [llength $more] == [llength $released]} {
-        break
-    }
-    puts "apply: round $round left $violations violations, [expr {[llength $more] - [llength $released]}] held nets released"
-    set released $more
-}
-
-puts "apply: routing violations $violations"
-if {$violations eq "" || $violations > 0} {
-    error "apply: $violations routing violations remain"
-}
-set opens [dict get $status open]
-if {[llength $opens] > 0} {
-    error "apply: [llength $opens] routed nets left open: [lrange $opens 0 9]"
-}
-
-# -----------------------------------------------------------------------------
-# Wiring of the routed nets
-# -----------------------------------------------------------------------------
-
-# Each line of the wiring is one opcode of a net's wire, with the scratch
-# wire's shape ids, which junctions refer to. A routed net without wiring,
-# such as one left with a single pin, loses its old wire.
-set routed [dict get $status route]
-foreach name $routed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set tech    [ord::get_db_tech]
-set encoder [odb::dbWireEncoder]
-set spliced 0
-set wiring  [open $scratch/wiring.txt]
-while {[gets $wiring line] >= 0} {
-    set fields [split $line " "]
-    switch [lindex $fields 0] {
-        net {
-            set net [$block findNet [lindex $fields 1]]
-            if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-                error "apply: wiring for net [lindex $fields 1], which is not in the database or not routed again"
-            }
-            $encoder begin [odb::dbWire_create $net]
-            set shape_ids [dict create]
-            incr spliced
-        }
-        path - junction {
-            lassign $fields kind start type rule_name rule_layer
-            if {$kind eq "path"} {
-                set start [$tech findLayer $start]
-            } else {
-                set start [dict get $shape_ids $start]
-            }
-            if {$rule_name eq ""} {
-                $encoder newPath $start $type
-            } else {
-                set rule [[$block findNonDefaultRule $rule_name] getLayerRule [$tech findLayer $rule_layer]]
-                $encoder newPath $start $type $rule
-            }
-        }
-        point {
-            dict set shape_ids [lindex $fields 1] [$encoder addPoint {*}[lrange $fields 2 end]]
-        }
-        tech_via {
-            dict set shape_ids [lindex $fields 1] [$encoder addTechVia [$tech findVia [lindex $fields 2]]]
-        }
-        via {
-            set via [$block findVia [lindex $fields 2]]
-            if {$via eq "NULL"} {
-                error "apply: via [lindex $fields 2] of net [$net getName] is not in the database"
-            }
-            dict set shape_ids [lindex $fields 1] [$encoder addVia $via]
-        }
-        rect {
-            $encoder addRect {*}[lrange $fields 1 end]
-        }
-        end {
-            $encoder end
-        }
-        default {
-            error "apply: wiring line not understood: $line"
-        }
-    }
-}
-close $wiring
-puts "apply: wires of [llength $routed] nets routed again, $spliced written back"
-if {![design_is_routed -verbose]} {
-    error "apply: the design has unrouted nets"
-}
+set routed [route_in_scratch apply $scratch $touched_nets $touched_cells \
+                $::env(REPORTS_DIR)/eco_metal_route_drc.rpt]
+splice_wiring apply $scratch $routed
 
 # -----------------------------------------------------------------------------
 # Cells and fill as they were
