@@ -413,8 +413,9 @@ taken into the plan and the test or run that covers each.
      - ``signoff/chest_eco_metal.toml`` on the ECO test ``revision_m1``
        (run M1)
      - ``rtl``, ``gatesim``, ``bench`` and ``equiv`` pass on M1 with the
-       copy's RTL and case. ``record`` is open until M1 is repeated on the
-       release base
+       copy's RTL and case, and on M3, the test repeated on the release
+       base (S27). S28 recorded M3's figures with ``--record`` (SIGNOFF
+       PASS)
    * - K4
      - Resynthesis maps onto the whole library with new gate and net
        names, so copying the changed registers' fan-in cones copies whole
@@ -446,3 +447,58 @@ taken into the plan and the test or run that covers each.
      - 175 flops outside the chains on E12, 168 of them spares. M1's spare
        flop took a leaf net of the response gate's ``apb_clk`` tree (slew
        11.8 to 16.3 ps at TT), and ``equiv`` passed
+
+Changes of release 1.2 and the figures behind them
+--------------------------------------------------
+
+Each change of release 1.2 is listed below with the measured figure that
+gave its reason, the commit that made it and its result on the release run
+(runs F10, E16 and S24, equal to E15 and S22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 10 34
+
+   * - Change
+     - Reason, measured
+     - Commit
+     - Result
+   * - REVISION register, tie pairs behind a wrapper (K1, K2)
+     - a metal-only change of 1.1 had no revision that metal could move
+     - a30262e
+     - metal revision 0 on E16, 1 on M3, both ties of every bit found
+   * - Spare clusters, 14 RVT cells each, 15 µm reach
+     - 1.1's gate mix (INV 15.8%, XOR/XNOR 11.9%, NAND/NOR/AND/OR 21.7%,
+       AOI/OAI 22.9%); 10 ps of wire at SS from a drive-2 spare
+     - 62a4437
+     - 1,176 spares, every register within 12.80 µm of each kind; cell
+       leakage 0.045 mW at TT (B4)
+   * - Buffer for registers more than 40 µm from their leaf
+     - clock slew 57.0 ps at TT on the held kernel words' tag registers
+       (S17)
+     - c1220e4
+     - 31.3 ps on 1.1's placement (C6), 30.8 ps (S24)
+   * - Hand-off netlist compared with the gate simulation's
+     - whether ``chest.v`` was the simulated netlist was not shown
+     - 5a12c9f
+     - NETLIST PASS on E13, E15 and E16
+   * - Threshold recovery's setup floor at 37 ps
+     - read nets' loads +36.5 ps later at SS after the ECO test (M1)
+     - 790bc5c
+     - floor 17.5 ps, the worst slack before the swaps; +12.7 ps after the
+       ECO stage's hold repairs (S24)
+   * - Hold repairs aimed 15 ps past zero
+     - the ECO test asks 12 ps of hold at FF (M0, M1); E12 kept 7.3 ps
+     - 35396f8
+     - +11.6 ps at FF (S24), 1,258 more cells at global route (T1 against
+       T2), setup at global route unchanged
+   * - Chain trim judged by the earliest gating domain
+     - Gold generator's registers 41.6 ps before the mean, skew 70.7 ps
+       (E13)
+     - 35396f8
+     - Gold generator at the mean, but the rotator 34.9 ps early: skew
+       69.4 ps, port-register skew 36.2 ps against 27.3 ps (S24, open)
+   * - One file for the ECO stages' scratch routing and splice
+     - about 120 lines repeated in both stages (``duplicates``)
+     - 35396f8
+     - E14's DEF and SPEF equal E13's; M3 routed and spliced 65 nets

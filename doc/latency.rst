@@ -112,11 +112,14 @@ the same runs on the synthesized netlist and on the final netlist of E9, each
 from four start states.
 
 Release 1.2 adds the REVISION register and spare cells, and no stage of the
-estimate path changed. Sign-off run S20 on the working checkout's run E12
-(commit eaa1cba) reported the same latency of 24 cycles in all twelve runs,
-a spread of 0 and a symbol spacing of 1,272 cycles, on the RTL and on both
-netlists. A metal-only ECO must keep L, and the stage's sign-off repeats
-every bench run with the latency goals.
+estimate path changed. Sign-off run S24, of the release run of commit
+2798981 on its run E16, reported the same latency of 24 cycles in all
+twelve runs, a spread of 0 and a symbol spacing of 1,272 cycles, on the RTL
+and on both netlists, as did S20 on the working checkout's E12. A
+metal-only ECO must keep L, and the stage's sign-off repeats every bench
+run with the latency goals: S27, on the ECO test M3 with its regenerated
+``kernel_rewrite``, reported 24 cycles in all twelve runs and a spread of
+0.
 
 Outside the recorded runs, a copy of the testbench of commit 5f00bc8 at 8 and
 10 taps, with cases from ``model/gen_cases.py --num-taps`` and behavioural

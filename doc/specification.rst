@@ -1309,9 +1309,25 @@ therefore also stays where taking it out would leave any gating domain
 behind it more than 10 ps before the others' mean, after the routing
 shift. On the same placement, with the flow's estimate after the tree, the
 Gold generator's registers then arrive 1.4 ps after the mean against
-46.3 ps before it, and the spread of all ``dsp_clk`` register arrivals
-falls from 87.7 to 58.2 ps (trial run T1). The stage prints each gating
-domain's mean arrival after these steps.
+46.2 ps before it, and the spread of all ``dsp_clk`` register arrivals
+falls from 87.7 to 58.2 ps (trial run T1, ``scripts/clock_domains.tcl``
+at SS). The stage prints each gating domain's mean arrival after these
+steps.
+
+Once routed, that gain was lost to a shift that the trim does not model
+(run E15 against E13, ``scripts/clock_domains.tcl`` at SS on extracted
+parasitics). The Gold generator's registers came to the mean (-0.1 ps
+against -41.6 ps), but the estimate after the tree misjudges a domain by
+its depth: against the mean, the domains 13 and 14 cells deep came 1.5 to
+21 ps later once routed than on T1's estimate, and those 9 to 11 cells deep
+4.5 to 21 ps earlier. The
+rotator's registers, 10 cells deep behind a gate that no chain feeds, now
+arrive 34.9 ps before the mean (-10.5 ps on E13), so the spread of all
+``dsp_clk`` register arrivals stays at 74.0 ps (74.5 ps on E13), the
+sign-off clock skew at 69.4 ps (70.7 ps), and the port-register skew,
+set by the rotator's output registers, rose to 36.2 ps against the limit
+of 44.45 ps (27.3 ps). Balancing on the routed tree, or a routing shift by
+depth in the trim, is left open.
 
 The tree builder hangs every register on the nearest leaf of its gate's
 tree, however far that leaf lies. Each held kernel word has 72 word

@@ -66,6 +66,15 @@ M0     (flow)    metal ECO, P11 route   n/a        n/a          n/a       n/a   
 M1     (flow)    metal ECO on E12       +21.9      0            +7.3      n/a         0       13,020       m1_metal_eco_test.rst
 M2     (flow)    frozen fault on M1     n/a        n/a          n/a       n/a         n/a     n/a          m1_metal_eco_test.rst
 E13    790bc5c   ECO on F8, sign-off    +21.9      0            +7.3      n/a         0       13,020       f8_release_1_2_base.rst
+T1     (flow)    global route, on F8    +3.5       0            +15.0     0           n/a     13,103       s22_release_1_2.rst
+T2     (flow)    global route, on F8    +3.5       0            +9.3      0           n/a     13,012       s22_release_1_2.rst
+E14    35396f8   ECO on F8, shared      n/a        n/a          n/a       n/a         0       n/a          s22_release_1_2.rst
+F9     35396f8   GDS, release run       +17.5      0            +2.0      0           0       13,103       s22_release_1_2.rst
+E15    35396f8   ECO on F9, release     +12.7      0            +11.6     n/a         0       13,140       s22_release_1_2.rst
+B4     35396f8   power on E15           n/a        n/a          n/a       n/a         n/a     13,140       s22_release_1_2.rst
+M3     35396f8   metal ECO on E15       +12.7      0            +11.6     n/a         0       13,140       s22_release_1_2.rst
+F10    2798981   GDS, release run       +17.5      0            +2.0      0           0       13,103       s22_release_1_2.rst
+E16    2798981   ECO on F10, release    +12.7      0            +11.6     n/a         0       13,140       s22_release_1_2.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -90,6 +99,20 @@ command's clocks and slack groups alone. F8's and E11's slack is the flow's
 own final report, and E11 was not signed off. E12's figures are those of
 sign-off run S20, and E13's those of S21. M0 to M2 ran the metal-only ECO stage before its commit,
 and M1's slack is the sign-off command's on its result.
+
+T1 and T2 ran the clock tree stage of commit 35396f8 and global routing on
+F8's placed database, with the hold repairs' aim at 15 ps (T1) and at the
+earlier 10 ps (T2), before that commit; their slack is the flow's own report
+at global route. E14 ran the ECO stage of commit 35396f8, whose scratch
+routing and splice are shared with the metal-only ECO, on F8 with the
+earlier 10 ps aim: its DEF and SPEF equal E13's, apart from their header
+lines, so its figures are E13's. F9 and E15 are the first release run of
+1.2 on a clean checkout of 35396f8: F9's slack is the flow's own final
+report, and E15's that of sign-off runs S22 and S23. F10 and E16 are the
+release run of 2798981, whose flow, scripts and constraints are those of
+35396f8; their figures are those of sign-off run S24. M3 is the metal-only
+ECO test ``revision_m1`` on E15, and its slack is the sign-off command's on
+its result.
 
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
 ``runs/f1_final.png``, ``runs/f2_final.png``, ``runs/e2_final.png``,

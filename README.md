@@ -10,28 +10,41 @@ the ASAP7 kit at 1.125 GHz (889 ps) on `dsp_clk`, with an APB register file
 on the asynchronous 100 MHz `apb_clk`, five SRAM macros and an L-shaped
 outline whose upper-right quarter is left to the FFT engine's buffer SRAMs.
 
-![Routed layout after the ECO stage, run E9 of release 1.1, whose layout the release run's E10 repeats](runs/e9_final.png)
+![Routed layout of release 1.2 after the ECO stage, run E15, whose layout the release run's E16 repeats; spare clusters in green](runs/e15_final.png)
 
 ## Releases
 
-Release 1.2 is in progress and is not signed off. It makes the block ready
-for metal-only ECOs at the same function, as a drop-in for 1.1: 1,176 spare
-cells in 84 clusters, a read-only REVISION register at 0x054 whose metal
-revision field is read from pairs of tie cells, and a scripted metal-only
-ECO stage (`make eco-metal`, described in `doc/metal_eco.rst`). Its working
-checkout passed sign-off on run E12 (S20, SIGNOFF PASS, 29 checks, own checks
-passing), but no release run on a clean checkout has been made, so release
-1.1 remains the signed-off release. The RTL of 1.2 is frozen at commit
-a30262e, whose function check passed with mutants at 27 of 30 and 16 of 20.
+Release 1.2 is commit 2798981 and is the signed-off release
+(`runs/s22_release_1_2.rst`). It makes the block ready for metal-only ECOs
+at the same function, as a drop-in for 1.1: the same ports, pins, outline,
+latency of 24 cycles and hand-off views, with its LEF equal to 1.1's. It
+adds 1,176 spare cells in 84 clusters, a read-only REVISION register at
+0x054 whose metal revision field is read from pairs of tie cells, and a
+scripted metal-only ECO stage (`make eco-metal`, described in the Metal-Only
+ECO note, `doc/metal_eco.rst`) with its test `eco/revision_m1`. Its RTL is
+frozen at commit a30262e, and its flow at commit 35396f8; commit 2798981
+adds only the recorded sign-off figures, and the commits after it change
+documents and records only. On a fresh clone of 2798981 with no `build/`,
+`make signoff THREADS=8` (runs F10, E16 and S24, 71 minutes), `make
+handoff` and `signoff run signoff/chest.toml --release` (run S25) ran in
+turn: SIGNOFF PASS with 29 checks passed, the project's own checks and
+every hand-off read-back passing, and the release bars passed with nothing
+open (S25, SIGNOFF PASS, 29 checks). A run of its own with `--record` (S26,
+SIGNOFF PASS, 28 checks) wrote `runs/signoff.csv` equal to the committed
+file. The first release run, of 35396f8 (F9, E15, S22), failed only
+`record`, since the recorded figures were still release 1.1's and the cell
+area had grown by 2.8%; its `--record` run S23 gave the figures that
+2798981 commits. Other open items, none of them a sign-off failure, are
+listed under Closed and open below.
 
-Release 1.1 is commit cfcdb3a and is the signed-off release
+Release 1.1 is commit cfcdb3a and was signed off by its own release run
 (`runs/s17_release_1_1.rst`). It lowers the power at the same function, as
 a drop-in for 1.0: the same ports, pins, outline, latency of 24 cycles and
 hand-off views. Each SRAM's clock is gated by its accesses, the interpolator
 holds the two kernel words that serve almost every beat, and the ECO stage
 swaps cells with slack to a higher threshold. Its RTL is frozen at commit
 9587f13, and its flow at commit 4ba16da; the commits after 4ba16da up to
-cfcdb3a change documents only.
+cfcdb3a change documents only. It stays buildable from its own commit.
 
 Release 1.0 is commit ddb6247 and was signed off by its own release run
 (`runs/s11_release_1_0.rst`). It stays buildable from its own commit.
@@ -39,40 +52,40 @@ Release 1.0 is commit ddb6247 and was signed off by its own release run
 ## Targets and results
 
 Each measured figure names the run and commit that made it. The runs are
-listed in `runs/runs.rst`. For release 1.2, F8, E12 and S20 ran in the
-working checkout, with the scripts of commit eaa1cba, and B3 is the power
-breakdown on E12 (`runs/f8_release_1_2_base.rst`). E13 repeated the ECO
-stage with the recovery floor of commit 790bc5c, and its sign-off run S21
-gave the same figures as S20. For release 1.0, F4, E4 and S11 are its release
-run on a clean checkout (S9 on E3 gave the same figures). For release 1.1,
+listed in `runs/runs.rst`. For release 1.2, F10, E16, S24 and S25 are its
+release run on a clean checkout of 2798981 (`runs/s22_release_1_2.rst`);
+F10's and E16's DEFs equal those of F9 and E15, the first release run of
+35396f8, and B4 is the power breakdown on E15. For release 1.0, F4, E4 and
+S11 are its release run on a clean checkout (S9 on E3 gave the same
+figures). For release 1.1,
 F7, E10, S17, S18 and S19 are its release run on a clean checkout of
 cfcdb3a. E10's DEF equals that of E9, the ECO stage of commit 4ba16da in the
 working checkout, and S17 gave the same figures as S15 on E9. B2 is the
 project's power breakdown on E7, whose ECO changed as many cells in its two
 rounds (277 and 11) and gave the same sign-off timing and power as E9.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 base, working checkout |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +21.9 ps (S20, eaa1cba) |
-| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +7.3 ps FF (S20) |
-| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) | 24 in every run, 12 runs (S20) |
-| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) | 1,272 (S20) |
-| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) | 39.05 mW (S20) |
-| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) | 17.05 mW (S20) |
-| Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) | 1.23 mW (B3 on E12) |
-| Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.046 mW at TT, 0.368 mW at SS, spares in (B3) |
-| Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,542 nJ (B3) |
-| Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized, 1,176 spares in 84 clusters (1.71% of the cells) (F8) |
-| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same as 1.1 (E12) |
-| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 56.8% routed; 45.4% and 49.6% (E12) |
-| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.5% (E12) |
-| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E12) |
-| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.0%, rotator stage 2 (E12) |
-| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S20) |
-| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 363.6 ps SS; skew 70.7 ps; port-register skew 27.3 ps; slew 30.7 ps at TT (S20) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E12, S20) |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S20) |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S20, working checkout); no release run yet |
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +12.7 ps (S24, 2798981) |
+| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +11.6 ps FF (S24) |
+| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) | 24 in every run, 12 runs (S24) |
+| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) | 1,272 (S24) |
+| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) | 39.21 mW (S24) |
+| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) | 17.21 mW (S24) |
+| Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) | 1.29 mW (B4 on E15) |
+| Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.045 mW at TT, 0.362 mW at SS, spares in (B4) |
+| Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,606 nJ (B4) |
+| Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized; 70,242 placed, with 1,176 spares in 84 clusters (1.67%) (F10, E16) |
+| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) |
+| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 57.3% routed; 46.0% and 50.4% (E16) |
+| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.3% (E16) |
+| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E16) |
+| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) |
+| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) |
+| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) |
 
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
@@ -92,33 +105,42 @@ checkout (F7, E10, S17, S18 and S19), and sign-off DRC over all 261 windows
 of the die on release 1.1's layout, in 43 draws with 0 violations each (run
 D2).
 
-Done so far for release 1.2, in the working checkout: the REVISION register
-and its tie pairs, kept through the floorplan stage and checked in the final
-database (specification section 11.1); the spare clusters with their
-reach, list and report (sections 11.2 to 11.9, `doc/spare_cells.csv`); the
-metal-only ECO stage and its test `eco/revision_m1` on E12 (run M1,
-`doc/metal_eco.rst`); the threshold recovery's setup floor raised from
-10 ps to the 37 ps that M1's cost asks for (25 ps on E12, where the worst
-slack before the swaps, 23.2 ps, set the floor with either margin); the cause of 1.1's 57.0 ps clock slew
-and its fix at the tree, 30.7 ps on E12 (specification section 10.5); and
-a check that the hand-off `chest.v` is the netlist that the sign-off gate
-simulation ran (`make handoff`).
+Closed in release 1.2: the REVISION register and its tie pairs, kept
+through the floorplan stage and checked in the final database
+(specification section 11.1); the spare clusters with their reach, list and
+report (sections 11.2 to 11.9, `doc/spare_cells.csv`); the metal-only ECO
+stage and its test `eco/revision_m1`, repeated on the release run's base
+(run M3) with its own sign-off and recorded figures (runs S27 and S28,
+Metal-Only ECO note); the threshold recovery's setup floor raised from
+10 ps to the 37 ps that the test's cost asks for, and the hold repairs
+aimed 15 ps past zero for the 12 ps that it asks for; the cause of 1.1's
+57.0 ps clock slew and its fix at the tree, 30.8 ps (specification section
+10.5); a check that the hand-off `chest.v` is the netlist that the sign-off
+gate simulation ran (`make handoff`); one shared file for the scratch
+routing and splice of both ECO stages (`flow/eco_splice.tcl`); and the
+release run on a clean checkout (F10, E16, S24, S25 and S26).
 
-Open: release 1.2 has no release run on a clean checkout yet, so it is not
-signed off. The clock skew rose to 70.7 ps on E12 (56.3 ps in 1.1), because
-the chain trim after the tree took three buffers out ahead of the Gold
-generator's clock gate (`runs/f8_release_1_2_base.rst`); the port-register
-skew, 27.3 ps, stays within its limit. The ECO stage's own sign-off on M1
-passed every check but `record`, which wants a run of its own with
-`--record` on the release base. M1's cost asks the base to keep 12 ps of
-hold slack at FF, and E12 keeps 7.3 ps, since the hold repairs still aim
-10 ps past zero. One M4 overlap of 12 nm at minimum spacing,
-flagged only by a stock rule on release 1.0's layout, was not settled (D1).
-The ECO router's fixed cost, pin access over the whole block and two passes
-over every routed tile, still sets most of the ECO stage's time (E5). Six
-mutants that no port shows are listed in `tests/cases/README.rst`, with a
-seventh that is equivalent to the design and survives when its proof does
-not finish (S20). The size
+Open in release 1.2: the clock skew is 69.4 ps (56.3 ps in 1.1). The chain
+trim now keeps the buffers ahead of the Gold generator's clock gate, whose
+registers came from 41.6 ps before the registers' mean to the mean, but the
+trim's estimate misjudges a domain by its depth once routed, and the
+rotator's registers, 10 cells deep behind a gate that no chain feeds, now
+arrive 34.9 ps early. The
+port-register skew that they set rose to 36.2 ps, within its limit of
+44.45 ps (`runs/s22_release_1_2.rst`). The worst `dsp_clk` paths keep
++12.7 ps of setup slack at SS against the 37 ps that a metal-only change
+reading any net asks for, and hold at FF is +11.6 ps against 12 ps
+(Metal-Only ECO note, section 5). The ECO's sign-off configuration
+`signoff/chest_eco_metal.toml` repeats the entries of `signoff/chest.toml`
+that are not locked; a shared included file with all but their `[vars]`,
+`[files]` and `[frozen]` tables would serve both, and was not made in 1.2.
+One M4 overlap of 12 nm at minimum spacing, flagged only by a
+stock rule on release 1.0's layout, was not settled (D1). The ECO router's
+fixed cost, pin access over the whole block and two passes over every
+routed tile, still sets most of the ECO stage's time (E5). Six mutants that
+no port shows are listed in `tests/cases/README.rst`, with a seventh that
+is equivalent to the design and survives when its proof does not finish
+(S20). The size
 is above the requirements' estimate of about 50,000 cells; the
 specification (section 1) gives the corrected plan per unit.
 
