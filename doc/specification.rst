@@ -1006,7 +1006,10 @@ section 5). Release 1.1 kept 10 ps, and on run E7 left 583 SLVT cells
 (0.9%), with cell leakage at 0.041 mW at TT and 0.344 mW at SS (run B2). On
 the 1.2 base the floor was the worst slack before the swaps, 23.2 ps, and
 run E12 left 1,034 SLVT cells (1.5%), with cell leakage at 0.046 mW at TT
-and 0.368 mW at SS, the spares included (run B3).
+and 0.368 mW at SS, the spares included (run B3). On the release base of
+1.2, with the hold repairs aimed 15 ps past zero, the floor was 17.5 ps and
+run E15 left 908 SLVT cells (1.3%), with cell leakage at 0.045 mW at TT and
+0.362 mW at SS (run B4).
 
 9.5 Power breakdown
 -------------------

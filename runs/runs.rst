@@ -75,6 +75,7 @@ B4     35396f8   power on E15           n/a        n/a          n/a       n/a   
 M3     35396f8   metal ECO on E15       +12.7      0            +11.6     n/a         0       13,140       s22_release_1_2.rst
 F10    2798981   GDS, release run       +17.5      0            +2.0      0           0       13,103       s22_release_1_2.rst
 E16    2798981   ECO on F10, release    +12.7      0            +11.6     n/a         0       13,140       s22_release_1_2.rst
+D3     2798981   DRC, 43 seeds on E16   n/a        n/a          n/a       n/a         0       n/a          d3_drc_coverage_e16.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their

@@ -278,7 +278,9 @@ Not run
 =======
 
 No run of 1.2 simulated the LVS netlist ``chest_lvs.v``. The sign-off DRC
-ran its deck on a sample of the die's windows, as the command does; no run
-drew every window of 1.2's die, as D2 did for 1.1. Balancing the clock tree
-on the routed database, which the skew above asks for, was not tried.
+runs its deck on a sample of the die's windows, as the command does; run D3
+(``runs/d3_drc_coverage_e16.rst``) repeated D2's 43 seeds on E16 and
+checked 258 of the die's 261 windows with 0 violations, and three windows
+are not shown as checked. Balancing the clock tree on the routed database,
+which the skew above asks for, was not tried.
 

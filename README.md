@@ -90,7 +90,9 @@ rounds (277 and 11) and gave the same sign-off timing and power as E9.
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
 runs its deck on a sample of the die's windows, as the command does; run D2
-drew every window of release 1.1's die at least once.
+drew every window of release 1.1's die at least once, and run D3, with the
+same 43 seeds on release 1.2's E16, 258 of its 261 windows, each with 0
+violations (`runs/d3_drc_coverage_e16.rst`).
 
 ## Closed and open
 
@@ -134,8 +136,10 @@ reading any net asks for, and hold at FF is +11.6 ps against 12 ps
 `signoff/chest_eco_metal.toml` repeats the entries of `signoff/chest.toml`
 that are not locked; a shared included file with all but their `[vars]`,
 `[files]` and `[frozen]` tables would serve both, and was not made in 1.2.
-One M4 overlap of 12 nm at minimum spacing, flagged only by a
-stock rule on release 1.0's layout, was not settled (D1). The ECO router's
+Three windows of 1.2's die, (11, 5), (16, 6) and (17, 3), are not shown
+as checked by sign-off DRC (D3). One M4 overlap of 12 nm at minimum
+spacing, flagged only by a stock rule on release 1.0's layout, was not
+settled (D1). The ECO router's
 fixed cost, pin access over the whole block and two passes over every
 routed tile, still sets most of the ECO stage's time (E5). Six mutants that
 no port shows are listed in `tests/cases/README.rst`, with a seventh that
@@ -227,8 +231,8 @@ It runs the model's unit tests, regenerates the cases and compares them with
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It took 9 minutes 0 seconds on a clean checkout of commit 6164185 with
-an empty HOME and `THREADS=6`, while other runs shared the machine.
+It took 7 minutes 41 seconds on a clean checkout of commit 79e65ab with
+an empty HOME and the default 8 threads, with no other run on the machine.
 
 ## Repository
 
