@@ -12,6 +12,10 @@ RESULTS   := $(WORK)/results/asap7/chest/$(VARIANT)
 LOGS      := $(WORK)/logs/asap7/chest/$(VARIANT)
 FLOORPLAN := $(WORK)/floorplan/$(VARIANT)
 
+# Speed grades, as dsp_clk periods in ps: 1.125 GHz and 1.2 GHz. The flow
+# implements the second (flow/config.mk), and both are signed off.
+GRADES := 889 833
+
 # The platform's list without DFFHQx4, which has no scan twin
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
@@ -198,19 +202,28 @@ own-checks: reset-xcheck
 	    --database $(FINAL) --config flow/config.mk --outline $(FLOORPLAN)/outline.mk --final
 	scripts/scan_shift.sh $(FINAL)
 	openroad -python -exit -no_splash scripts/fanout_check.py -- --database $(FINAL)
-	DATABASE=$(FINAL) SPEF=$(ECO_RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl
+	for period in $(GRADES); do \
+	    DSP_PERIOD=$$period DATABASE=$(FINAL) SPEF=$(ECO_RESULTS)/6_final.spef \
+	        openroad -no_init -exit scripts/stage_use.tcl || exit 1; \
+	done
 	openroad -python -exit -no_splash scripts/vt_share.py -- --database $(FINAL)
 	openroad -python -exit -no_splash scripts/spare_report.py -- --database $(FINAL) \
 	    --config flow/config.mk --csv build/spare_cells.csv --distances build/spare_distances.csv
 	openroad -python -exit -no_splash scripts/check_revision_ties.py -- --database $(FINAL)
 
-# Both parts run, whatever the first one gives, and both must pass
+# Every part runs, whatever the others give, and every part must pass: the
+# project's own checks, then the command at each speed grade on the same
+# database
+SIGNOFF_CONFIGS := chest chest_1g2
+
 signoff: eco
-	$(MAKE) --no-print-directory -k own-checks; own=$$?; \
-	signoff run signoff/chest.toml -j $(THREADS) --out build/signoff/chest \
-	    -D synthesis=build/flow/results/asap7/chest/$(VARIANT) \
-	    -D results=build/flow/results/asap7/chest/$(ECO_VARIANT); verdict=$$?; \
-	test $$own -eq 0 -a $$verdict -eq 0
+	$(MAKE) --no-print-directory -k own-checks; failed=$$?; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out build/signoff/$$config \
+	        -D synthesis=build/flow/results/asap7/chest/$(VARIANT) \
+	        -D results=build/flow/results/asap7/chest/$(ECO_VARIANT) || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
 # Hand-off views of the signed-off block (make handoff)

@@ -12,8 +12,18 @@ if {![info exists mode]} {
 # Clocks
 # -----------------------------------------------------------------------------
 
-# dsp_clk
-set dsp_period [dict get {func 889 shift 10000} $mode]
+# dsp_clk, at the speed grade's period in ps: 889 (1.125 GHz) or 833
+# (1.2 GHz). DSP_PERIOD is set by each sign-off configuration's modes, by
+# the flow's settings and by the project's scripts; without it the SDC stops,
+# so that no grade is timed at another's period.
+if {![info exists ::env(DSP_PERIOD)]} {
+    error "func.sdc: DSP_PERIOD (the dsp_clk period of the speed grade, in ps) is not set"
+}
+set func_period $::env(DSP_PERIOD)
+if {$func_period ni {889 833}} {
+    error "func.sdc: DSP_PERIOD $func_period is not a speed grade (889 or 833 ps)"
+}
+set dsp_period [dict get [list func $func_period shift 10000] $mode]
 create_clock -name dsp_clk -period $dsp_period [get_ports dsp_clk]
 set_clock_uncertainty -setup 27 [get_clocks dsp_clk]
 set_clock_uncertainty -hold  8  [get_clocks dsp_clk]
@@ -125,7 +135,7 @@ set_input_delay  {*}$dsp_outside -min 0                [get_ports scan_en]
 # within a cycle of the pin, and hold is not checked because the synchronizer
 # resamples the release. Their input delay counts from the clock edge itself,
 # not from the tree.
-set async_bound 889
+set async_bound $func_period
 set resets [get_ports {dsp_rst_n apb_rst_n}]
 set_input_delay 0 -clock dsp_clk [get_ports dsp_rst_n]
 set_input_delay 0 -clock apb_clk [get_ports apb_rst_n]

@@ -24,6 +24,11 @@ export SDC_FILE       = $(PROJECT_ROOT)/constraints/func.sdc
 # hold repair. Sign-off holds it by mode.
 export SCAN_EN_FREE = 1
 
+# Speed grade
+# The flow implements the 833 ps grade (1.2 GHz). The 889 ps grade is signed
+# off on the same database, with 56 ps more of every dsp_clk period.
+export DSP_PERIOD = 833
+
 # SRAM macros, with their typical-only view at every corner
 FAKERAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -50,7 +55,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FAKERAM_LIBS)
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND      = slang
-export ABC_CLOCK_PERIOD_IN_PS  = 889
+export ABC_CLOCK_PERIOD_IN_PS  = $(DSP_PERIOD)
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 
@@ -103,6 +108,15 @@ export SPARE_REACH = 15
 # placement of F8).
 export HOLD_SLACK_MARGIN = 15
 
+# Setup margin of the ECO stage's threshold recovery, at the flow's 833 ps.
+# A metal-only ECO asks 37 ps of setup slack at SS on the path through any
+# net it reads (Cornwallite-CHEST Metal-Only ECO, section 5, run M1). The
+# 889 ps grade keeps 56 ps more than the 833 ps grade on every dsp_clk path,
+# which covers that margin, so at 833 ps the swaps keep only 5 ps for the
+# difference between the stage's timing and sign-off's. The 833 ps grade
+# holds no metal-only ECO margin of its own.
+export RECOVERY_SETUP_MARGIN = 5
+
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
@@ -118,9 +132,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
-# SLVT share after the tree: the specification's 32% less two points for the
-# repairs at global route. A cell leaves SLVT only with 100 ps of slack.
-export SLVT_SHARE_TARGET  = 30
+# SLVT share after the tree. Cell leakage at TT must stay within 0.15 mW at
+# the 889 ps grade, and at run B1's 9.6 nW per SLVT cell that leaves room
+# for about 12,000 SLVT cells (17%) less what LVT takes, so the tree stage
+# aims at 14% and the repairs at global route add to it. A cell leaves SLVT
+# only with 100 ps of slack.
+export SLVT_SHARE_TARGET  = 14
 export VT_RECOVERY_MARGIN = 100
 
 # -----------------------------------------------------------------------------

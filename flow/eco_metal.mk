@@ -129,6 +129,7 @@ eco-metal-layout: $(METAL_RESULTS)/6_final.gds
 # Cost of the change
 # -----------------------------------------------------------------------------
 
+# At each speed grade, in a folder of its own
 METAL_COST = $(METAL_COPY)/cost
 $(METAL_COPY)/cost.rpt: $(METAL_RESULTS)/6_final.gds $(METAL_SCRIPTS)/cost.tcl $(METAL_SCRIPTS)/cost.py \
                         $(METAL_SCRIPTS)/wire_length.py
@@ -138,19 +139,24 @@ $(METAL_COPY)/cost.rpt: $(METAL_RESULTS)/6_final.gds $(METAL_SCRIPTS)/cost.tcl $
 	    openroad -python -exit -no_splash $(METAL_SCRIPTS)/wire_length.py -- --database $$database/6_final.odb \
 	        --nets $(METAL_STAGE)/touched_nets.txt --output $(METAL_COST)/$$side.length.txt || exit 1; \
 	done
-	for corner in SS FF TT; do \
-	    for side in base eco; do \
-	        database=$$(test $$side = base && echo $(METAL_BASE) || echo $(METAL_RESULTS)); \
-	        DATABASE=$$database/6_final.odb SPEF=$$database/6_final.spef CORNER=$$corner \
-	        NETS=$(METAL_STAGE)/touched_nets.txt CLOCKS=$(METAL_STAGE)/clock_nets.txt \
-	        PINS=$(METAL_STAGE)/pins.txt \
-	        OUTPUT=$(METAL_COST)/$$side.$$corner.txt FLOW_HOME=$(FLOW_HOME) \
-	            openroad -no_init -exit $(METAL_SCRIPTS)/cost.tcl > $(METAL_COST)/$$side.$$corner.log 2>&1 \
-	            || { tail -20 $(METAL_COST)/$$side.$$corner.log; exit 1; }; \
+	for period in $(GRADES); do \
+	    mkdir -p $(METAL_COST)/$$period; \
+	    cp $(METAL_COST)/base.length.txt $(METAL_COST)/eco.length.txt $(METAL_COST)/$$period/; \
+	    for corner in SS FF TT; do \
+	        for side in base eco; do \
+	            database=$$(test $$side = base && echo $(METAL_BASE) || echo $(METAL_RESULTS)); \
+	            DSP_PERIOD=$$period DATABASE=$$database/6_final.odb SPEF=$$database/6_final.spef CORNER=$$corner \
+	            NETS=$(METAL_STAGE)/touched_nets.txt CLOCKS=$(METAL_STAGE)/clock_nets.txt \
+	            PINS=$(METAL_STAGE)/pins.txt \
+	            OUTPUT=$(METAL_COST)/$$period/$$side.$$corner.txt FLOW_HOME=$(FLOW_HOME) \
+	                openroad -no_init -exit $(METAL_SCRIPTS)/cost.tcl > $(METAL_COST)/$$period/$$side.$$corner.log 2>&1 \
+	                || { tail -20 $(METAL_COST)/$$period/$$side.$$corner.log; exit 1; }; \
+	        done; \
 	    done; \
+	    python3 $(METAL_SCRIPTS)/cost.py --folder $(METAL_COST)/$$period --selection $(METAL_STAGE)/selection.json \
+	        --label "$(METAL_ECO), dsp_clk at $$period ps" --output $(METAL_COPY)/cost_$$period.rpt || exit 1; \
 	done
-	python3 $(METAL_SCRIPTS)/cost.py --folder $(METAL_COST) --selection $(METAL_STAGE)/selection.json \
-	    --output $@
+	cat $(addprefix $(METAL_COPY)/cost_,$(addsuffix .rpt,$(GRADES))) > $@
 	cat $@
 
 # -----------------------------------------------------------------------------
@@ -164,16 +170,26 @@ eco-metal-checks: $(METAL_RESULTS)/6_final.gds
 	    --database $(METAL_FINAL) --config flow/config.mk --outline $(FLOORPLAN)/outline.mk --final
 	scripts/scan_shift.sh $(METAL_FINAL)
 	openroad -python -exit -no_splash scripts/fanout_check.py -- --database $(METAL_FINAL)
-	DATABASE=$(METAL_FINAL) SPEF=$(METAL_RESULTS)/6_final.spef openroad -no_init -exit scripts/stage_use.tcl
+	for period in $(GRADES); do \
+	    DSP_PERIOD=$$period DATABASE=$(METAL_FINAL) SPEF=$(METAL_RESULTS)/6_final.spef \
+	        openroad -no_init -exit scripts/stage_use.tcl || exit 1; \
+	done
 	openroad -python -exit -no_splash scripts/vt_share.py -- --database $(METAL_FINAL)
 	openroad -python -exit -no_splash scripts/spare_report.py -- --database $(METAL_FINAL) \
 	    --config flow/config.mk --csv $(METAL_COPY)/spare_cells.csv --distances $(METAL_COPY)/spare_distances.csv
 	openroad -python -exit -no_splash scripts/check_revision_ties.py -- --database $(METAL_FINAL)
 
+# At both speed grades; each runs whatever the other gives
+METAL_CONFIGS := chest_eco_metal chest_eco_metal_1g2
+
 eco-metal-signoff: $(METAL_RESULTS)/6_final.gds
-	signoff run signoff/chest_eco_metal.toml -j $(THREADS) --out $(METAL_COPY)/signoff \
-	    -D copy=$(METAL_COPY) -D synthesis=$(WORK)/results/asap7/chest/$(METAL_SYNTH) \
-	    -D results=$(METAL_RESULTS) -D base=$(METAL_BASE)
+	failed=0; \
+	for config in $(METAL_CONFIGS); do \
+	    signoff run signoff/$$config.toml -j $(THREADS) --out $(METAL_COPY)/signoff_$$config \
+	        -D copy=$(METAL_COPY) -D synthesis=$(WORK)/results/asap7/chest/$(METAL_SYNTH) \
+	        -D results=$(METAL_RESULTS) -D base=$(METAL_BASE) || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 eco-metal: $(METAL_COPY)/cost.rpt
 	$(MAKE) --no-print-directory -k eco-metal-checks; own=$$?; \

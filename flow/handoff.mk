@@ -19,7 +19,12 @@ HANDOFF_SPEF     := $(HANDOFF_DIR)/chest_rc0.spef
 HANDOFF_OPENROAD := openroad -threads 1 -no_init -no_splash -exit
 
 HANDOFF_CORNERS := slow fast
-HANDOFF_MODES   := func shift
+
+# Constraints by speed grade and mode: the 889 ps grade under release 1.2's
+# names, the 833 ps grade with the prefix 1g2_
+HANDOFF_SDC_VIEWS := func shift 1g2_func 1g2_shift
+handoff_mode       = $(lastword $(subst _, ,$(1)))
+handoff_period     = $(if $(filter 1g2_%,$(1)),833,889)
 
 # Liberty and the reports name the corners by their process
 HANDOFF_TAG_slow  := ss
@@ -30,9 +35,9 @@ HANDOFF_NAME_fast := FF
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/, \
     chest.gds chest.lef chest_ss_min.lib chest_ss_max.lib chest_ff_min.lib chest_ff_max.lib \
     chest.v chest_lvs.v chest_rc0.spef \
-    chest_func.sdc chest_shift.sdc chest_scan_chains.txt)
+    $(foreach view,$(HANDOFF_SDC_VIEWS),chest_$(view).sdc) chest_scan_chains.txt)
 HANDOFF_CHECKS := $(HANDOFF_WORK)/lef_check.ok $(HANDOFF_WORK)/liberty_check.ok $(HANDOFF_WORK)/netlist_check.ok \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(mode)_$(corner).ok))
+    $(foreach view,$(HANDOFF_SDC_VIEWS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/sdc/$(view)_$(corner).ok))
 
 # A session's output goes to its log, whose end is shown when it fails
 handoff_log = > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
@@ -135,10 +140,11 @@ $(HANDOFF_DIR)/chest_scan_chains.txt: $(HANDOFF_DATABASE) $(HANDOFF_SCRIPTS)/sca
 # SDC and its read-back
 # -----------------------------------------------------------------------------
 
-# Each mode's hand-off SDC holds the latencies of both corners. The
-# functional one also gives the models' SDC, without a driving cell on the
-# clock ports.
-handoff_write_sdc = python3 $(HANDOFF_SCRIPTS)/write_sdc.py --mode $(1) --source constraints/$(1).sdc \
+# Each view's hand-off SDC holds the latencies of both corners. The
+# functional one of the 889 ps grade also gives the models' SDC, without a
+# driving cell on the clock ports.
+handoff_write_sdc = python3 $(HANDOFF_SCRIPTS)/write_sdc.py --mode $(call handoff_mode,$(1)) \
+    --source constraints/$(call handoff_mode,$(1)).sdc --period $(call handoff_period,$(1)) \
     $(foreach corner,$(HANDOFF_CORNERS), \
         --corner $(corner) $(HANDOFF_WORK)/sdc/$(1)_$(corner).sdc $(HANDOFF_WORK)/sdc/$(1)_$(corner).latency) \
     --ports $(HANDOFF_WORK)/sdc/$(1)_slow.slacks --output $(HANDOFF_DIR)/chest_$(1).sdc
@@ -151,6 +157,12 @@ $(HANDOFF_DIR)/chest_func.sdc $(HANDOFF_WORK)/liberty_func.sdc &: $(call handoff
 $(HANDOFF_DIR)/chest_shift.sdc: $(call handoff_sdc_inputs,shift)
 	$(call handoff_write_sdc,shift)
 
+$(HANDOFF_DIR)/chest_1g2_func.sdc: $(call handoff_sdc_inputs,1g2_func)
+	$(call handoff_write_sdc,1g2_func)
+
+$(HANDOFF_DIR)/chest_1g2_shift.sdc: $(call handoff_sdc_inputs,1g2_shift)
+	$(call handoff_write_sdc,1g2_shift)
+
 # -----------------------------------------------------------------------------
 # Sessions at each corner
 # -----------------------------------------------------------------------------
@@ -158,13 +170,18 @@ $(HANDOFF_DIR)/chest_shift.sdc: $(call handoff_sdc_inputs,shift)
 # At each corner: the project's constraints as read, the hand-off SDC timed
 # against them, the early and late Liberty views, and the views and the
 # block timed at named ports
-define handoff_corner
-$(HANDOFF_WORK)/sdc/%_$(1).slacks: constraints/%.sdc constraints/func.sdc $(HANDOFF_SPEF) $(HANDOFF_PLATFORM) \
-        $(HANDOFF_SCRIPTS)/sdc_timing.tcl $(HANDOFF_SCRIPTS)/block.tcl | $(HANDOFF_FOLDERS)
-	$(HANDOFF_BLOCK) CORNER=$(1) SDC_FILE=$$< RAW_SDC=$(HANDOFF_WORK)/sdc/$$*_$(1).sdc \
-	    LATENCY=$(HANDOFF_WORK)/sdc/$$*_$(1).latency SLACKS=$$@.new \
-	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc_timing.tcl $$(call handoff_log,sdc_$$*_$(1))
+define handoff_sdc_corner
+$(HANDOFF_WORK)/sdc/$(1)_$(2).slacks: constraints/$(call handoff_mode,$(1)).sdc constraints/func.sdc $(HANDOFF_SPEF) \
+        $(HANDOFF_PLATFORM) $(HANDOFF_SCRIPTS)/sdc_timing.tcl $(HANDOFF_SCRIPTS)/block.tcl | $(HANDOFF_FOLDERS)
+	DSP_PERIOD=$(call handoff_period,$(1)) $(HANDOFF_BLOCK) CORNER=$(2) SDC_FILE=$$< \
+	    RAW_SDC=$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc LATENCY=$(HANDOFF_WORK)/sdc/$(1)_$(2).latency SLACKS=$$@.new \
+	    $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/sdc_timing.tcl $$(call handoff_log,sdc_$(1)_$(2))
 	mv $$@.new $$@
+endef
+$(foreach view,$(HANDOFF_SDC_VIEWS),$(foreach corner,$(HANDOFF_CORNERS), \
+    $(eval $(call handoff_sdc_corner,$(view),$(corner)))))
+
+define handoff_corner
 
 $(HANDOFF_WORK)/sdc/%_$(1).ok: $(HANDOFF_DIR)/chest_%.sdc $(HANDOFF_WORK)/sdc/%_$(1).slacks
 	rm -f $$@

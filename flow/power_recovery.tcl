@@ -12,12 +12,11 @@ set database [ord::get_db]
 
 # Margins
 # Setup slack after the swaps stays at or above the margin, in ps at the slow
-# corner, or at the worst slack before them where that is lower. Hold slack
-# stays at or above zero, or at its value before the swaps. The margin is
-# what a metal-only ECO may add to a path through a net that it reads: its
-# test change made the read nets' own loads up to 36.5 ps later at SS (run
-# M1), so the swaps leave 37 ps.
-set setup_margin 37
+# corner at the flow's period, or at the worst slack before them where that
+# is lower. Hold slack stays at or above zero, or at its value before the
+# swaps. The margin is set in flow/config.mk (RECOVERY_SETUP_MARGIN) from
+# the two speed grades.
+set setup_margin $::env(RECOVERY_SETUP_MARGIN)
 set setup_floor  [expr {min($setup_margin, [sta::worst_slack -max])}]
 set hold_floor   [expr {min(0.0, [sta::worst_slack -min])}]
 puts [format "power recovery: setup floor %.1f ps, hold floor %.1f ps" $setup_floor $hold_floor]

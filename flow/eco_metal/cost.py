@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--selection", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--label", help="title of the table, by default the change's folder")
     arguments = parser.parse_args()
 
     figures = {(side, corner): read_figures(os.path.join(arguments.folder, f"{side}.{corner}.txt"))
@@ -56,7 +57,8 @@ def main():
     with open(arguments.selection) as handle:
         selection = json.load(handle)
 
-    lines = [f"Cost of the metal-only change ({os.path.basename(os.path.dirname(arguments.folder.rstrip('/')))})", ""]
+    label = arguments.label or os.path.basename(os.path.dirname(arguments.folder.rstrip('/')))
+    lines = [f"Cost of the metal-only change ({label})", ""]
 
     # Spares
     masters = {}
