@@ -260,7 +260,7 @@ DEFAULT_X2_JUMP = 0x0099110E
 # REVISION fields
 # The release holds major and minor in one nibble each, and the base layers
 # of a release read metal revision 0.
-RELEASE        = 0x12
+RELEASE        = 0x13
 METAL_REVISION = 0
 METAL_WIDTH    = 4
 

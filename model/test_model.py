@@ -141,9 +141,9 @@ class KernelTest(unittest.TestCase):
 class RevisionTest(unittest.TestCase):
 
     def test_fields(self):
-        self.assertEqual(model.revision_value(), 0x00001200)
-        self.assertEqual(model.revision_value(1), 0x00001201)
-        self.assertEqual(model.revision_value(15), 0x0000120F)
+        self.assertEqual(model.revision_value(), 0x00001300)
+        self.assertEqual(model.revision_value(1), 0x00001301)
+        self.assertEqual(model.revision_value(15), 0x0000130F)
 
     def test_metal_revision_width(self):
         for metal in (-1, 16):

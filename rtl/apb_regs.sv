@@ -67,8 +67,8 @@ module apb_regs
 
   localparam logic [31:0] ID_VALUE = {16'hC4E5, 8'(latency(NUM_TAPS)), 8'(NUM_TAPS)};
 
-  // All-layer release 1.2, major and minor in one nibble each
-  localparam logic [7:0] RELEASE = 8'h12;
+  // All-layer release 1.3, major and minor in one nibble each
+  localparam logic [7:0] RELEASE = 8'h13;
   localparam int         METAL_WIDTH = 4;
 
   // Word indexes of the staged registers CARRIER to TRS_X2_JUMP

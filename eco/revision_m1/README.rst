@@ -26,8 +26,8 @@ File                       Change
                            read of REVISION and cleared by the APB reset, read as
                            REVISION[4]
 ``model/chest_model.py``   METAL_REVISION = 1, bit 4 of REVISION as the read flag
-``model/gen_cases.py``     ``kernel_rewrite`` expects 0x00001201 on its first read of
-                           REVISION and 0x00001211 on its second
+``model/gen_cases.py``     ``kernel_rewrite`` expects 0x00001301 on its first read of
+                           REVISION and 0x00001311 on its second
 ``model/test_model.py``    the model's tests of REVISION follow
 =========================  ==========================================================
 

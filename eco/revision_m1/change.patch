@@ -10,7 +10,7 @@ diff -ru a/model/chest_model.py b/model/chest_model.py
 +# The release holds major and minor in one nibble each. This metal-only
 +# change reads metal revision 1, and bit 4 is set once REVISION has been
 +# read since the APB reset.
- RELEASE        = 0x12
+ RELEASE        = 0x13
 -METAL_REVISION = 0
 +METAL_REVISION = 1
  METAL_WIDTH    = 4
@@ -52,11 +52,11 @@ diff -ru a/model/test_model.py b/model/test_model.py
  class RevisionTest(unittest.TestCase):
  
      def test_fields(self):
--        self.assertEqual(model.revision_value(), 0x00001200)
-+        self.assertEqual(model.revision_value(), 0x00001201)
-+        self.assertEqual(model.revision_value(read_before=True), 0x00001211)
-         self.assertEqual(model.revision_value(1), 0x00001201)
-         self.assertEqual(model.revision_value(15), 0x0000120F)
+-        self.assertEqual(model.revision_value(), 0x00001300)
++        self.assertEqual(model.revision_value(), 0x00001301)
++        self.assertEqual(model.revision_value(read_before=True), 0x00001311)
+         self.assertEqual(model.revision_value(1), 0x00001301)
+         self.assertEqual(model.revision_value(15), 0x0000130F)
  
 @@ -207,11 +208,10 @@
              if name != "kernel_rewrite":
@@ -76,7 +76,7 @@ diff -ru a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
 @@ -71,6 +71,9 @@
-   localparam logic [7:0] RELEASE = 8'h12;
+   localparam logic [7:0] RELEASE = 8'h13;
    localparam int         METAL_WIDTH = 4;
  
 +  // Metal revision of this metal-only change
