@@ -306,7 +306,7 @@ At 8 taps the same steps take S17, S18, S19 to S23, S24 and S25. The rotator
 takes a symbol's θ0 and Δs when the symbol's first beat is at the stage
 min(12, 2 × ``NUM_TAPS`` - 1) after S5, which is S16 at 6 taps and S17 at 8
 and 10 taps. The tracking loop sees the symbol start at S4 and must present θ0
-and Δs within 12 cycles of that start (6 cycles as built) and hold them until
+and Δs within 12 cycles of that start (7 cycles as built) and hold them until
 one cycle after the next symbol start at S4. A symbol whose successor starts
 less than min(12, 2 × ``NUM_TAPS`` - 1) cycles after it is interrupted within
 the window reach of its first beat (section 7.2). All of its estimates are then

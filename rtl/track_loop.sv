@@ -26,7 +26,7 @@ module track_loop
   input  logic signed [33:0] corr_freq_im,
   input  logic [3:0]         corr_span,
 
-  // Valid 6 cycles after s4_symbol_start, held until the next start
+  // Valid 7 cycles after s4_symbol_start, held until the next start
   output logic [23:0]        sym_theta0,
   output logic [23:0]        sym_dslope,
 
@@ -89,6 +89,30 @@ module track_loop
     endcase
   endfunction
 
+  // Radix-4 Booth digit of bits {2i+1, 2i, 2i-1}: {negative, two, one}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    booth_digit[2] = bits[2] & !(bits[1] & bits[0]);
+    booth_digit[1] = (bits == 3'b011) | (bits == 3'b100);
+    booth_digit[0] = bits[1] ^ bits[0];
+  endfunction
+
+  // Digit times multiplicand, inverted when negative, modulo 2^24. The +1 of
+  // a negative row is added separately.
+  function automatic logic [23:0] booth_row(input logic [23:0] multiplicand, input logic [2:0] digit);
+    logic [23:0] magnitude;
+    magnitude = ({24{digit[0]}} & multiplicand) | ({24{digit[1]}} & {multiplicand[22:0], 1'b0});
+    booth_row = magnitude ^ {24{digit[2]}};
+  endfunction
+
+  // Three rows to a sum row and a carry row, modulo 2^24
+  function automatic logic [1:0][23:0] compress(input logic [23:0] first, input logic [23:0] second,
+                                                input logic [23:0] third);
+    logic [23:0] majority;
+    majority    = (first & second) | (first & third) | (second & third);
+    compress[0] = first ^ second ^ third;
+    compress[1] = {majority[22:0], 1'b0};
+  endfunction
+
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
@@ -99,6 +123,7 @@ module track_loop
   logic       stage3_valid;
   logic       stage4_valid;
   logic       stage5_valid;
+  logic       stage6_valid;
   logic       cordic_run;
   logic [1:0] measure_run;
   logic [1:0] measure_done;
@@ -110,7 +135,7 @@ module track_loop
   clock_gate u_clock_gate (
     .clk     (clk),
     .enable  (s4_symbol_start | s4_symbol_end_ok | corr_valid
-              | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid
+              | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid | stage6_valid
               | cordic_run | (|measure_run) | (|measure_done) | error_ready | step_ready
               | update_event | !age_due | rst),
     .scan_en (scan_en),
@@ -211,6 +236,7 @@ module track_loop
   logic [8:0]  frame_symbols;
   logic [9:0]  raw_distance;
   logic [9:0]  distance;
+  logic [10:0] distance_bits;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -233,6 +259,7 @@ module track_loop
                        + {2'b00, cfg.slots_per_frame, 1'b0};
   assign raw_distance  = {1'b0, stage1_absolute} - {1'b0, last_absolute};
   assign distance      = raw_distance[9] ? (raw_distance + {1'b0, frame_symbols}) : raw_distance;
+  assign distance_bits = (stage1_replace | stage1_average | !last_known) ? 11'd0 : {distance, 1'b0};
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -258,12 +285,14 @@ module track_loop
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: phase and slope steps
+  // Stage 2: distance digits
   // --------------------------------------------------------------------------
 
-  logic signed [9:0] stage2_distance;
-  logic              stage2_keep;
-  logic              stage2_average;
+  // The signed distance (0 for a DMRS symbol or an unknown last symbol) as
+  // five radix-4 Booth digits
+  logic [4:0][2:0] stage2_digit;
+  logic            stage2_keep;
+  logic            stage2_average;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -274,35 +303,25 @@ module track_loop
   end
 
   always_ff @(posedge gclk) begin
-    if (stage1_replace | stage1_average | !last_known) begin
-      stage2_distance <= '0;
-    end else begin
-      stage2_distance <= distance;
+    for (int digit = 0; digit < 5; digit++) begin
+      stage2_digit[digit] <= booth_digit(distance_bits[2 * digit +: 3]);
     end
     stage2_keep    <= !(stage1_replace | stage1_average);
     stage2_average <= stage1_average;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: phase and slope
+  // Stage 3: phase and slope steps, carry-save
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] freq_signed;
-  logic signed [23:0] drift_signed;
-  logic [23:0]        freq_half;
-  logic [23:0]        drift_half;
-  logic [23:0]        stage3_freq_step;
-  logic [23:0]        stage3_drift_step;
-  logic               stage3_keep;
-  logic [23:0]        phase;
-  logic [23:0]        dslope;
-
-  assign freq_signed  = freq_step;
-  assign drift_signed = time_drift;
-
-  // Half of the step, rounded away from zero on ties
-  assign freq_half  = {freq_step[23], freq_step[23:1]} + {23'd0, freq_step[0] & !freq_step[23]};
-  assign drift_half = {time_drift[23], time_drift[23:1]} + {23'd0, time_drift[0] & !time_drift[23]};
+  // g x dn for lane 0 and f x dn for lane 1, modulo 2^24, reduced to a sum
+  // row and a carry row. The +1 of negative digit i sits in the free low
+  // bits of row i + 1, and that of digit 4 in a row of its own. An averaging
+  // DMRS symbol takes the half step, rounded away from zero on ties, with
+  // the rounding bit as the carry row.
+  logic [1:0][23:0] stage3_step_sum;
+  logic [1:0][23:0] stage3_step_carry;
+  logic             stage3_keep;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -312,61 +331,152 @@ module track_loop
     end
   end
 
-  always_ff @(posedge gclk) begin
-    if (stage2_average) begin
-      stage3_freq_step  <= freq_half;
-      stage3_drift_step <= drift_half;
-    end else begin
-      stage3_freq_step  <= 24'(freq_signed * stage2_distance);
-      stage3_drift_step <= 24'(drift_signed * stage2_distance);
+  for (genvar lane = 0; lane < 2; lane++) begin : g_step
+    logic [23:0]      multiplicand;
+    logic [5:0][23:0] rows;
+    logic [1:0][23:0] first_low;
+    logic [1:0][23:0] first_high;
+    logic [1:0][23:0] second;
+    logic [1:0][23:0] third;
+
+    assign multiplicand = lane ? freq_step : time_drift;
+
+    for (genvar digit = 0; digit < 5; digit++) begin : g_row
+      logic [23:0] shifted;
+
+      assign shifted = booth_row(multiplicand, stage2_digit[digit]) << (2 * digit);
+
+      if (digit == 0) begin : g_first
+        assign rows[digit] = shifted;
+      end else begin : g_next
+        assign rows[digit] = shifted | (24'(stage2_digit[digit - 1][2]) << (2 * digit - 2));
+      end
     end
+
+    assign rows[5]    = 24'(stage2_digit[4][2]) << 8;
+    assign first_low  = compress(rows[0], rows[1], rows[2]);
+    assign first_high = compress(rows[3], rows[4], rows[5]);
+    assign second     = compress(first_low[0], first_low[1], first_high[0]);
+    assign third      = compress(second[0], second[1], first_high[1]);
+
+    always_ff @(posedge gclk) begin
+      if (stage2_average) begin
+        stage3_step_sum[lane]   <= {multiplicand[23], multiplicand[23:1]};
+        stage3_step_carry[lane] <= {23'd0, multiplicand[0] & !multiplicand[23]};
+      end else begin
+        stage3_step_sum[lane]   <= third[0];
+        stage3_step_carry[lane] <= third[1];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
     stage3_keep <= stage2_keep;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: phase and slope
+  // --------------------------------------------------------------------------
+
+  logic [23:0] stage4_freq_step;
+  logic [23:0] stage4_drift_step;
+  logic        stage4_keep;
+  logic [23:0] phase;
+  logic [23:0] dslope;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      stage4_valid <= 1'b0;
+    end else begin
+      stage4_valid <= stage3_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    stage4_freq_step  <= stage3_step_sum[1] + stage3_step_carry[1];
+    stage4_drift_step <= stage3_step_sum[0] + stage3_step_carry[0];
+    stage4_keep       <= stage3_keep;
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       phase  <= '0;
       dslope <= '0;
-    end else if (stage3_valid) begin
-      phase  <= (stage3_keep ? phase : 24'd0) + stage3_freq_step;
-      dslope <= (stage3_keep ? dslope : 24'd0) + stage3_drift_step;
+    end else if (stage4_valid) begin
+      phase  <= (stage4_keep ? phase : 24'd0) + stage4_freq_step;
+      dslope <= (stage4_keep ? dslope : 24'd0) + stage4_drift_step;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Stages 4 and 5: phase at subcarrier 0
+  // Stages 5 and 6: phase at subcarrier 0
   // --------------------------------------------------------------------------
 
-  logic signed [23:0] dslope_signed;
-  logic [23:0]        stage4_pivot;
-  logic [23:0]        stage4_phase;
-  logic [23:0]        stage4_dslope;
+  // phase - K_DC x dslope as phase plus the rows of -K_DC x dslope, in six
+  // Booth digits of K_DC with their signs turned. Stage 5 reduces the eight
+  // rows to three, stage 6 to two and adds them.
+  logic [12:0]      k_dc_bits;
+  logic [7:0][23:0] pivot_rows;
+  logic [1:0][23:0] pivot_first_low;
+  logic [1:0][23:0] pivot_first_high;
+  logic [1:0][23:0] pivot_second_low;
+  logic [1:0][23:0] pivot_second_high;
+  logic [1:0][23:0] pivot_third;
+  logic [1:0][23:0] theta_rows;
+  logic [2:0][23:0] stage5_theta;
+  logic [23:0]      stage5_dslope;
 
-  assign dslope_signed = dslope;
+  assign k_dc_bits = {1'b0, cfg.k_dc, 1'b0};
+
+  for (genvar digit = 0; digit < 6; digit++) begin : g_pivot
+    logic [2:0]  positive;
+    logic [2:0]  turned;
+    logic [23:0] shifted;
+
+    assign positive = booth_digit(k_dc_bits[2 * digit +: 3]);
+    assign turned   = {!positive[2] & (positive[1] | positive[0]), positive[1:0]};
+    assign shifted  = booth_row(dslope, turned) << (2 * digit);
+
+    if (digit == 0) begin : g_first
+      assign pivot_rows[digit] = shifted;
+    end else begin : g_next
+      assign pivot_rows[digit] = shifted | (24'(g_pivot[digit - 1].turned[2]) << (2 * digit - 2));
+    end
+  end
+
+  assign pivot_rows[6]     = 24'(g_pivot[5].turned[2]) << 10;
+  assign pivot_rows[7]     = phase;
+  assign pivot_first_low   = compress(pivot_rows[0], pivot_rows[1], pivot_rows[2]);
+  assign pivot_first_high  = compress(pivot_rows[3], pivot_rows[4], pivot_rows[5]);
+  assign pivot_second_low  = compress(pivot_first_low[0], pivot_first_low[1], pivot_first_high[0]);
+  assign pivot_second_high = compress(pivot_first_high[1], pivot_rows[6], pivot_rows[7]);
+  assign pivot_third       = compress(pivot_second_low[0], pivot_second_low[1], pivot_second_high[0]);
+  assign theta_rows        = compress(stage5_theta[0], stage5_theta[1], stage5_theta[2]);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
-      stage4_valid <= 1'b0;
       stage5_valid <= 1'b0;
+      stage6_valid <= 1'b0;
     end else begin
-      stage4_valid <= stage3_valid;
       stage5_valid <= stage4_valid;
+      stage6_valid <= stage5_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
-    stage4_pivot  <= 24'(dslope_signed * $signed({1'b0, cfg.k_dc}));
-    stage4_phase  <= phase;
-    stage4_dslope <= dslope;
+    stage5_theta[0] <= pivot_third[0];
+    stage5_theta[1] <= pivot_third[1];
+    stage5_theta[2] <= pivot_second_high[1];
+    stage5_dslope   <= dslope;
   end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       sym_theta0 <= '0;
       sym_dslope <= '0;
-    end else if (stage5_valid) begin
-      sym_theta0 <= stage4_phase - stage4_pivot;
-      sym_dslope <= stage4_dslope;
+    end else if (stage6_valid) begin
+      sym_theta0 <= theta_rows[0] + theta_rows[1];
+      sym_dslope <= stage5_dslope;
     end
   end
 
@@ -544,29 +654,26 @@ module track_loop
   assign measure_init[1]    = 27'(17'h08000 - {16'd0, a_z[23]});
   assign recip              = reciprocal(hold_span);
 
+  // The digit of the next step is decoded one cycle ahead and registered, so
+  // that a step holds only the row select and the addition.
   for (genvar lane = 0; lane < 2; lane++) begin : g_measure
     logic signed [23:0] multiplicand;
     logic [18:0]        booth_bits;
+    logic [2:0]         next_bits;
     logic [3:0]         step;
     logic signed [26:0] product_high;
     logic [1:0]         product_low;
     logic               digit_negative;
+    logic               digit_one;
+    logic               digit_two;
     logic [26:0]        digit_magnitude;
     logic signed [26:0] partial_sum;
 
-    always_comb begin
-      case (booth_bits[2:0])
-        3'b001, 3'b010: digit_magnitude = 27'(multiplicand);
-        3'b011:         digit_magnitude = 27'(multiplicand) <<< 1;
-        3'b100:         digit_magnitude = 27'(multiplicand) <<< 1;
-        3'b101, 3'b110: digit_magnitude = 27'(multiplicand);
-        default:        digit_magnitude = '0;
-      endcase
-    end
-
-    assign digit_negative = booth_bits[2] & !(booth_bits[1] & booth_bits[0]);
-    assign partial_sum    = 27'({product_high, 1'b1}
-                                + {(digit_negative ? ~digit_magnitude : digit_magnitude), digit_negative} >> 1);
+    assign next_bits       = measure_start[lane] ? {recip[1:0], 1'b0} : booth_bits[4:2];
+    assign digit_magnitude = ({27{digit_one}} & 27'(multiplicand))
+                           | ({27{digit_two}} & (27'(multiplicand) <<< 1));
+    assign partial_sum     = 27'({product_high, 1'b1}
+                                 + {(digit_negative ? ~digit_magnitude : digit_magnitude), digit_negative} >> 1);
 
     always_ff @(posedge gclk) begin
       if (rst) begin
@@ -593,6 +700,10 @@ module track_loop
         step         <= step + 4'd1;
         product_high <= partial_sum >>> 2;
         product_low  <= partial_sum[1:0];
+      end
+
+      if (measure_start[lane] | measure_run[lane]) begin
+        {digit_negative, digit_two, digit_one} <= booth_digit(next_bits);
       end
     end
   end
