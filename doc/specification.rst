@@ -1015,16 +1015,41 @@ run E15 left 908 SLVT cells (1.3%), with cell leakage at 0.045 mW at TT and
 -------------------
 
 Power is measured at TT on the final database with its extracted parasitics
-and the activity of a gate-level simulation of the final netlist. The
-workload run is the testbench's ``workload`` case at 889 ps, over the whole
-run of 22,198 ``dsp_clk`` cycles. The between-slot figure is taken over
-3,937 cycles after the slot's last estimate, with the block enabled and
-applied, no RE beat and no register access. ``make power-breakdown`` and
-``make idle-power`` produce both. Each figure is given without and with the
+and the activity of a gate-level simulation of the final netlist, at the
+``dsp_clk`` period of a speed grade. ``POWER_PERIOD_NS`` (by default the
+design file's first clock, 0.889 ns) sets the period of both simulations,
+and every power session reads ``constraints/func.sdc`` with ``DSP_PERIOD``
+at the same period in ps and stops if ``dsp_clk`` is constrained at another.
+The simulation has no delays, so one netlist runs at either period. The
+workload run is the testbench's ``workload`` case over the whole run, 22,198
+``dsp_clk`` cycles (19,734.9 ns) at 889 ps and 22,413 cycles (18,670.9 ns)
+at 833 ps, since the register setup runs on ``apb_clk``. The between-slot
+figure is taken in the between-slot bench's idle stretch of 4,000 cycles,
+which starts after the slot's last estimate and the event list's register
+reads and ends before the bench's closing STATUS read. Its window is counted
+in cycles from the stretch's first falling edge of ``dsp_clk``, cycles 0 to
+3,736 (``IDLE_FROM_CYCLES``, ``IDLE_WINDOW_CYCLES``), and the bench hands it
+to the activity counter when the stretch starts: 19,678.9 to 23,000.2 ns at
+889 ps and 18,618.4 to 21,730.5 ns at 833 ps, with the block enabled and
+applied. The activity check stops on a window that holds an RE beat, an
+estimate or a toggle of ``apb_psel``, that starts before the last estimate
+or before the bench set it, or whose length does not match its cycle count
+at the run's period. ``make power-breakdown`` and ``make idle-power``
+produce both, and ``make power-breakdown idle-power POWER_PERIOD_NS=0.833
+POWER_DIR=build/power-833`` gives the 833 ps grade in a folder of its own.
+Each figure is given without and with the
 stated macro power of 4 mW for each 256x64 SRAM and 6 mW for the 256x128
 (22 mW in all). SRAM figures rest on the macros' typical-only views and the
 stated power, so they are estimates. SRAM access and clock-edge counts are
 simulated.
+
+Releases 1.0 to 1.2 took the between-slot window at fixed times, 19,500 to
+23,000 ns (3,937 cycles at 889 ps), which at 833 ps would end after the run.
+On the release 1.2 database (E15) the window counted in cycles gives
+1.291 mW between slots at 889 ps, as run B4 gave over the fixed window, and
+1.328 mW at 833 ps (run B5). The workload run there gives 17.247 mW at
+889 ps and 18.205 mW at 833 ps without the stated macro power, and the slot
+energy at 15 kHz is 1,606.0 nJ and 1,643.5 nJ.
 
 Release 1.0 (run B1, on the database of run E3) and release 1.1 (run B2, on
 the database of run E7) split as below, in mW.

@@ -3,9 +3,15 @@
 // Workload slot followed by an idle stretch, for power
 // ============================================================================
 
+// The power window between slots is counted in dsp_clk cycles from the first
+// falling edge of the idle stretch, at the run's period, and handed to the
+// activity counter (scripts/power/activity.cpp) when the stretch starts.
+
 `timescale 1ns/1ps
 
 module idle_power_tb;
+
+  import "DPI-C" function void power_window(input real from_ns, input real to_ns, input real now_ns);
 
   // Case file depths
   localparam int STIM_DEPTH   = 40000;
@@ -107,8 +113,12 @@ module idle_power_tb;
   int    stim_count   = 0;
   int    expect_count = 0;
   int    idle_cycles  = DEFAULT_IDLE;
-  int    period_ps    = 889;
+  int    period_ps    = 0;
   int    failures     = 0;
+
+  // Power window, in dsp_clk cycles from the idle stretch's first falling edge
+  int    window_from_cycles = 0;
+  int    window_cycles      = 0;
 
   // Run state
   bit  stream_start   = 1'b0;
@@ -132,11 +142,26 @@ module idle_power_tb;
   task automatic load_case();
     string folder;
     real   period_ns;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      period_ps = int'(period_ns * 1000.0);
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("IDLE BENCH FAIL: no dsp_clk period given (+period_ns)");
+      $finish;
+      return;
+    end
+    period_ps = int'(period_ns * 1000.0);
+    if (!$value$plusargs("power_window_from_cycles=%d", window_from_cycles)
+        || !$value$plusargs("power_window_cycles=%d", window_cycles)) begin
+      $display("IDLE BENCH FAIL: no power window given (+power_window_from_cycles, +power_window_cycles)");
+      $finish;
+      return;
     end
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    if (period_ps < 2 || idle_cycles < 1 || window_cycles < 1) begin
+      $display("IDLE BENCH FAIL: period %0d ps, %0d idle cycles, window of %0d cycles", period_ps, idle_cycles,
+               window_cycles);
+      $finish;
+      return;
+    end
     folder = {"tests/cases/", case_name, "/"};
 
     for (int i = 0; i < OP_DEPTH; i++) begin
@@ -163,6 +188,7 @@ module idle_power_tb;
     if (stim_count == 0 || expect_count == 0 || reg_ops[0][95:92] == 4'd0) begin
       $display("IDLE BENCH FAIL: case %s is empty or missing", case_name);
       $finish;
+      return;
     end
     $display("idle bench: case %s, %0d stimulus lines, %0d expected beats, %0d idle cycles, dsp_clk %0d ps",
              case_name, stim_count, expect_count, idle_cycles, period_ps);
@@ -178,7 +204,8 @@ module idle_power_tb;
     #0;
     high_ns = real'(period_ps / 2) / 1000.0;
     low_ns  = real'(period_ps - period_ps / 2) / 1000.0;
-    forever begin
+    // Without a usable period the bench has failed and the clock stays low
+    while (period_ps >= 2) begin
       #(low_ns);
       dsp_clk = 1'b1;
       #(high_ns);
@@ -357,6 +384,9 @@ module idle_power_tb;
     logic [31:0] status;
     logic        slave_error;
     int          waited;
+    real         stretch_start;
+    real         window_from_ns;
+    real         window_to_ns;
 
     load_case();
 
@@ -386,7 +416,19 @@ module idle_power_tb;
       waited++;
     end
     $display("idle bench: %0d of %0d estimates, last at %0.3f ns", output_count, expect_count, last_estimate);
-    repeat (idle_cycles) @(negedge dsp_clk);
+
+    // Power window from the stretch's first falling edge. The window is not
+    // judged here: the activity check stops on one that holds an RE beat, an
+    // estimate, a register access or time before this call.
+    @(negedge dsp_clk);
+    stretch_start  = $realtime;
+    window_from_ns = stretch_start + real'(window_from_cycles) * real'(period_ps) / 1000.0;
+    window_to_ns   = stretch_start + real'(window_from_cycles + window_cycles) * real'(period_ps) / 1000.0;
+    power_window(window_from_ns, window_to_ns, $realtime);
+    $display("idle bench: idle stretch from %0.3f ns to its cycle %0d, power window %0.3f to %0.3f ns (cycles %0d to %0d)",
+             stretch_start, idle_cycles - 1, window_from_ns, window_to_ns, window_from_cycles,
+             window_from_cycles + window_cycles);
+    repeat (idle_cycles - 1) @(negedge dsp_clk);
     $display("idle bench: idle stretch ends at %0.3f ns", $realtime);
 
     // State between slots

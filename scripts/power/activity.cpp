@@ -3,6 +3,7 @@
 // Net toggles and SRAM accesses counted during simulation
 // ============================================================================
 
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -14,9 +15,15 @@
 
 namespace {
 
-// Window
+// Window. A run whose arguments carry +power_window_cycles has its window set
+// by the bench through power_window and counts nothing until then; any other
+// run counts from its start to its end.
 double window_from = 0.0;
 double window_to = INFINITY;
+bool told = false;
+bool window_set = true;
+double window_set_at = 0.0;
+double period_ns = 0.0;
 bool configured = false;
 
 std::string plusarg(const char* name) {
@@ -28,11 +35,26 @@ std::string plusarg(const char* name) {
 void configure() {
     if (configured) return;
     configured = true;
-    if (!plusarg("power_from_ns").empty()) window_from = std::atof(plusarg("power_from_ns").c_str());
-    if (!plusarg("power_to_ns").empty()) window_to = std::atof(plusarg("power_to_ns").c_str());
+    if (!plusarg("power_from_ns").empty() || !plusarg("power_to_ns").empty()) {
+        std::fprintf(stderr, "activity: +power_from_ns and +power_to_ns are no longer read; "
+                             "the bench sets the window in dsp_clk cycles\n");
+        std::exit(1);
+    }
+    const std::string period = plusarg("period_ns");
+    period_ns = period.empty() ? 0.0 : std::atof(period.c_str());
+    if (!(period_ns > 0.0)) {
+        std::fprintf(stderr, "activity: no dsp_clk period given (+period_ns)\n");
+        std::exit(1);
+    }
+    told = !plusarg("power_window_cycles").empty();
+    if (told) {
+        window_set = false;
+        window_from = INFINITY;
+        window_to = INFINITY;
+    }
 }
 
-bool inside(double time_ns) { return time_ns > window_from && time_ns <= window_to; }
+bool inside(double time_ns) { return window_set && time_ns > window_from && time_ns <= window_to; }
 
 // Nets
 std::vector<uint32_t> previous;
@@ -111,7 +133,7 @@ extern "C" void power_sample(double time_ns, svBit clock_high, const svBitVecVal
         toggles.assign(net_count, 0);
         idle_toggles.assign(net_count, 0);
         high_time.assign(net_count, 0.0);
-        changed_at.assign(net_count, window_from);
+        changed_at.assign(net_count, window_set ? window_from : 0.0);
         read_units(net_count, unit_count);
         dsp_high = clock_high;
         return;
@@ -131,8 +153,10 @@ extern "C" void power_sample(double time_ns, svBit clock_high, const svBitVecVal
         for (; changed; changed &= changed - 1) {
             const int index = word * 32 + __builtin_ctz(changed);
             if (index >= net_count) break;
-            if ((previous[word] >> (index & 31)) & 1) high_time[index] += clipped - changed_at[index];
-            changed_at[index] = clipped;
+            if (window_set) {
+                if ((previous[word] >> (index & 31)) & 1) high_time[index] += clipped - changed_at[index];
+                changed_at[index] = clipped;
+            }
             if (!counted) continue;
             toggles[index]++;
             const int unit = net_unit[index];
@@ -175,6 +199,30 @@ extern "C" void power_sample(double time_ns, svBit clock_high, const svBitVecVal
     }
 }
 
+// Window set by the bench, from and to in ns; the time high of each net
+// counts from the window's start
+extern "C" void power_window(double from_ns, double to_ns, double now_ns) {
+    configure();
+    if (!told) {
+        std::fprintf(stderr, "activity: the bench set a window, but the run has no +power_window_cycles\n");
+        std::exit(1);
+    }
+    if (window_set) {
+        std::fprintf(stderr, "activity: the bench set the window twice\n");
+        std::exit(1);
+    }
+    if (!(to_ns > from_ns)) {
+        std::fprintf(stderr, "activity: empty window %.4f to %.4f ns\n", from_ns, to_ns);
+        std::exit(1);
+    }
+    window_set = true;
+    window_set_at = now_ns;
+    window_from = from_ns;
+    window_to = to_ns;
+    std::fill(high_time.begin(), high_time.end(), 0.0);
+    std::fill(changed_at.begin(), changed_at.end(), window_from);
+}
+
 extern "C" int power_sram_register(const char* path) {
     Sram sram;
     sram.path = path;
@@ -208,14 +256,27 @@ extern "C" void power_sram_edge(int index, double time_ns, svBit ce, svBit we, i
 
 extern "C" void power_finish(double time_ns) {
     configure();
+    if (!window_set) {
+        std::fprintf(stderr, "activity: the run has +power_window_cycles, but the bench set no window\n");
+        std::exit(1);
+    }
     const std::string path = plusarg("power_counts");
     FILE* file = std::fopen(path.c_str(), "w");
     if (!file) {
         std::fprintf(stderr, "activity: cannot write counts '%s'\n", path.c_str());
         std::exit(1);
     }
+    // A window that the bench set is written as set, so that a window past
+    // the run's end is seen
     const double end = std::min(time_ns, window_to);
-    std::fprintf(file, "window %.4f %.4f %llu\n", window_from, end, (unsigned long long)dsp_cycles);
+    std::fprintf(file, "window %.4f %.4f %llu\n", window_from, std::isinf(window_to) ? end : window_to,
+                 (unsigned long long)dsp_cycles);
+    std::fprintf(file, "period %.4f\n", period_ns);
+    if (told) {
+        std::fprintf(file, "origin bench %.4f\n", window_set_at);
+    } else {
+        std::fprintf(file, "origin run %.4f\n", 0.0);
+    }
     std::fprintf(file, "stream %llu %llu %.4f %.4f %.4f\n", (unsigned long long)re_beats,
                  (unsigned long long)est_beats, first_re, last_re, last_est);
     std::fprintf(file, "run %.4f %.4f %.4f\n", time_ns, run_last_re, run_last_est);

@@ -14,6 +14,10 @@ def read_counts(path):
         kind = words[0]
         if kind == "window":
             counts["window"] = (float(words[1]), float(words[2]), int(words[3]))
+        elif kind == "period":
+            counts["period"] = float(words[1])
+        elif kind == "origin":
+            counts["origin"] = (words[1], float(words[2]))
         elif kind == "stream":
             counts["stream"] = [int(words[1]), int(words[2])] + [float(word) for word in words[3:]]
         elif kind == "run":
@@ -26,10 +30,23 @@ def read_counts(path):
             counts["nets"][int(words[1])] = (int(words[2]), int(words[3]), float(words[4]))
         else:
             sys.exit(f"activity: unparsed line in {path}: {line.strip()}")
-    for section in ("window", "stream", "run"):
+    for section in ("window", "period", "origin", "stream", "run"):
         if section not in counts:
             sys.exit(f"activity: {path} has no {section} line")
     return counts
+
+
+def register_access(table, counts):
+    """Toggles of the APB select port in the window."""
+    with open(table) as handle:
+        next(handle)
+        for line in handle:
+            index, net = line.split("\t")[:2]
+            if net == "apb_psel":
+                if int(index) not in counts["nets"]:
+                    sys.exit(f"activity: no count for net {index} apb_psel")
+                return counts["nets"][int(index)][0]
+    sys.exit(f"activity: the net table {table} has no apb_psel")
 
 
 def main():
@@ -38,7 +55,8 @@ def main():
     parser.add_argument("--nets", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--between-slots", action="store_true",
-                        help="the window must hold no RE beat and no estimate, after the last estimate")
+                        help="the window must hold no RE beat, no estimate and no register access, "
+                             "after the last estimate")
     parser.add_argument("--minimum-cycles", type=int, default=1000)
     options = parser.parse_args()
 
@@ -46,8 +64,10 @@ def main():
     start, end, cycles = counts["window"]
     re_beats, est_beats, first_re, last_re, last_est = counts["stream"]
     run_end, run_last_re, run_last_est = counts["run"]
+    period = counts["period"]
+    origin, set_at = counts["origin"]
     duration = end - start
-    print(f"activity: window {start:.3f} to {end:.3f} ns, {cycles} dsp_clk cycles, "
+    print(f"activity: window {start:.3f} to {end:.3f} ns, {cycles} dsp_clk cycles of {period * 1e3:.0f} ps, "
           f"{re_beats} RE beats, {est_beats} estimates")
 
     # Window checks
@@ -56,6 +76,13 @@ def main():
         failures.append("the window is empty")
     if end > run_end + 1e-6:
         failures.append(f"the window ends at {end:.3f} ns, after the run ({run_end:.3f} ns)")
+    if origin == "bench" and start < set_at - 1e-6:
+        failures.append(f"the window starts at {start:.3f} ns, before the bench set it at {set_at:.3f} ns")
+    if period <= 0:
+        failures.append(f"the dsp_clk period {period} ns is not usable")
+    elif duration > 0 and abs(duration / period - cycles) > 2:
+        failures.append(f"the window of {duration:.3f} ns holds {cycles} dsp_clk cycles, "
+                        f"not {duration / period:.1f} at the run's period of {period * 1e3:.0f} ps")
     if options.between_slots:
         if re_beats:
             failures.append(f"the window holds {re_beats} RE beats")
@@ -69,6 +96,10 @@ def main():
             failures.append(f"the last RE beat arrives at {run_last_re:.3f} ns, inside or after the window")
         if cycles < options.minimum_cycles:
             failures.append(f"the window has {cycles} cycles, fewer than {options.minimum_cycles}")
+        psel = register_access(options.nets, counts)
+        if psel:
+            failures.append(f"the window holds register accesses: apb_psel toggles {psel} "
+                            f"time{'s' if psel > 1 else ''}")
     for failure in failures:
         print("activity: FAIL, " + failure)
     if failures:

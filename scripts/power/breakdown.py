@@ -109,6 +109,7 @@ def breakdown(options):
     counts = read_counts(options.counts)
     start, end, cycles = counts["window"]
     window_ns = end - start
+    period_ns = counts["period"]
     nets = read_nets(options.nets)
     instances = read_instances(options.instances)
     power = {scenario: read_power(f"{options.power}/power_TT_{scenario}.json") for scenario in ("all", "idle", "clock")}
@@ -136,9 +137,11 @@ def breakdown(options):
     for name, (cell, kind, _) in instances.items():
         by_class[kind] += sum(power["all"][name])
 
-    summary = {"window_ns": window_ns, "cycles": cycles, "total_mw": total_mw, "stated_mw": stated}
+    summary = {"window_ns": window_ns, "cycles": cycles, "period_ns": period_ns, "total_mw": total_mw,
+               "stated_mw": stated}
     report = []
-    report.append(f"Window {start:.3f} to {end:.3f} ns, {window_ns:.3f} ns, {cycles} dsp_clk cycles, "
+    report.append(f"dsp_clk at {period_ns * 1e3:.0f} ps ({1.0 / period_ns:.3f} GHz). "
+                  f"Window {start:.3f} to {end:.3f} ns, {window_ns:.3f} ns, {cycles} dsp_clk cycles, "
                   f"{counts['stream'][0]} RE beats, {counts['stream'][1]} estimate beats.\n")
 
     rows = [["Internal", mw(total["internal"]), mw(total["internal"])],
@@ -340,6 +343,12 @@ def breakdown(options):
 def slot_energy(options):
     workload = json.load(open(options.slot[0]))
     between = json.load(open(options.slot[1]))
+    periods = [summary.get("period_ns") for summary in (workload, between)]
+    if None in periods:
+        sys.exit("breakdown: a summary has no dsp_clk period; run its breakdown again")
+    if abs(periods[0] - periods[1]) > 1e-6:
+        sys.exit(f"breakdown: the workload run is at {periods[0] * 1e3:.0f} ps and the between-slot run at "
+                 f"{periods[1] * 1e3:.0f} ps")
     rows = []
     for rate, slot_ns in (("15 kHz", 1.0e6), ("30 kHz", 0.5e6)):
         rest = slot_ns - workload["window_ns"]
@@ -349,7 +358,8 @@ def slot_energy(options):
             rest_nj = (between["total_mw"] + (between["stated_mw"] if stated else 0.0)) * rest * 1e-3
             row += [f"{run_nj:.1f}", f"{rest_nj:.1f}", f"{run_nj + rest_nj:.1f}", f"{(run_nj + rest_nj) / slot_ns * 1e3:.2f}"]
         rows.append(row)
-    text = table("The energy of one slot is given below: the workload run and the between-slot power for "
+    text = table(f"The energy of one slot at a dsp_clk of {periods[0] * 1e3:.0f} ps is given below: "
+                 "the workload run and the between-slot power for "
                  "the rest of the slot (nJ, and the slot's mean power in mW). SRAM figures rest on the typical "
                  "views and the stated power, and are estimates.",
                  ["Slot", "us", "Run nJ", "Rest nJ", "Slot nJ", "Mean mW",

@@ -3,14 +3,16 @@
 # Instance power from simulated activity, by scenario
 # =============================================================================
 
-# Usage: DATABASE=x.odb SPEF=x.spef CORNER=TT|SS [ACTIVITY=x.tsv] OUTPUT=folder \
+# Usage: DATABASE=x.odb SPEF=x.spef CORNER=TT|SS DSP_PERIOD=ps [ACTIVITY=x.tsv] OUTPUT=folder \
 #            openroad -no_init -exit scripts/power/power.tcl
-# Without ACTIVITY only leakage is reported.
+# Without ACTIVITY only leakage is reported. DSP_PERIOD is the dsp_clk period
+# of the speed grade in ps, at which the activity was simulated; the
+# constraints read it.
 
 source [file dirname [info script]]/../../flow/clock_nets.tcl
 
 # Inputs
-foreach name {DATABASE SPEF CORNER OUTPUT} {
+foreach name {DATABASE SPEF CORNER OUTPUT DSP_PERIOD} {
     if {![info exists ::env($name)]} {
         puts "power: $name is not set"
         exit 1
@@ -53,6 +55,14 @@ read_db $::env(DATABASE)
 read_sdc [file dirname [info script]]/../../constraints/func.sdc
 read_spef $::env(SPEF)
 set_cmd_units -time ns
+
+# The clock that the constraints set is the period of the activity
+set dsp_period_ns [get_property [get_clocks dsp_clk] period]
+if {abs($dsp_period_ns * 1000.0 - $::env(DSP_PERIOD)) > 0.5} {
+    puts "power: FAIL, dsp_clk is constrained at $dsp_period_ns ns, not DSP_PERIOD $::env(DSP_PERIOD) ps"
+    exit 1
+}
+puts "power: dsp_clk at $::env(DSP_PERIOD) ps"
 
 set block [ord::get_db_block]
 set instances_by_name [dict create]

@@ -63,9 +63,13 @@ HARNESS_HEAD = """module power_harness;
     bit     dsp_edge;
     bit     apb_edge;
 
-    period_ps = 889;
-    if ($value$plusargs("period_ns=%f", period_ns)) begin
-      period_ps = longint'(period_ns * 1000.0);
+    // The run's dsp_clk period, which both benches take from the same plusarg
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "power harness: no dsp_clk period given (+period_ns)");
+    end
+    period_ps = longint'(period_ns * 1000.0);
+    if (period_ps <= 1) begin
+      $fatal(1, "power harness: dsp_clk period %0d ps is not usable", period_ps);
     end
     low_ps    = period_ps - period_ps / 2;
     next_dsp  = low_ps;
