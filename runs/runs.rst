@@ -76,6 +76,11 @@ M3     35396f8   metal ECO on E15       +12.7      0            +11.6     n/a   
 F10    2798981   GDS, release run       +17.5      0            +2.0      0           0       13,103       s22_release_1_2.rst
 E16    2798981   ECO on F10, release    +12.7      0            +11.6     n/a         0       13,140       s22_release_1_2.rst
 D3     2798981   DRC, 43 seeds on E16   n/a        n/a          n/a       n/a         0       n/a          d3_drc_coverage_e16.rst
+A1     ba5c45c   timing of E15 at 833   -43.3      -16,028      +11.6     n/a         n/a     13,140       a1_budget_833.rst
+A2     ba5c45c   clock paths of E15     n/a        n/a          n/a       n/a         n/a     n/a          a1_budget_833.rst
+A3     ba5c45c   E15 at 833, all SLVT   -4.0       -4.4         n/a       n/a         n/a     n/a          a1_budget_833.rst
+P18    ba5c45c   global route, 833 ps   +1.8       0            +15.0     0           n/a     12,984       a1_budget_833.rst
+B5     8ff6791   power on E15, grades   n/a        n/a          n/a       n/a         n/a     13,140       a1_budget_833.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -114,6 +119,16 @@ release run of 2798981, whose flow, scripts and constraints are those of
 35396f8; their figures are those of sign-off run S24. M3 is the metal-only
 ECO test ``revision_m1`` on E15, and its slack is the sign-off command's on
 its result.
+
+A1 to A3 and B5 ran on E15, the first release run of 1.2, whose DEF equals
+E16's. A1's slack is ``scripts/timing_classes.tcl`` at 833 ps with E15's
+SPEF (the sign-off command's slack check gave the same), and its hold the
+sign-off command's at FF, which the period does not change. A2 traced clock
+paths with a scratch script, and A3 is A1 with every data cell swapped to
+SLVT in memory. P18 ran the flow of commit ba5c45c on the release 1.2 RTL
+(the flow at 833 ps) through global routing, and its slack is the flow's own
+report there. B5 ran ``make power-breakdown idle-power`` of commit 8ff6791
+at 889 ps and at 833 ps.
 
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
 ``runs/f1_final.png``, ``runs/f2_final.png``, ``runs/e2_final.png``,
