@@ -134,16 +134,20 @@ with the SLVT aim at the tree set from the leakage target.
 5 What the flow gives at 833 ps
 ===============================
 
-P18 ran the flow of commit ba5c45c (the flow at 833 ps, the SLVT aim of 14%
-at the tree) on the release 1.2 RTL through global routing, before any RTL
-change, to see what synthesis, placement, sizing and flavour give. The
-flow's own reports:
+P18 was started on the release 1.2 RTL with the flow of commit ba5c45c (the
+flow at 833 ps, the SLVT aim of 14% at the tree), to see what synthesis,
+placement, sizing and flavour give before any RTL change. The tracking
+loop's RTL changed while it ran, and the flow's content stamps made it
+synthesize again twice, so its last pass ran the RTL of commit 20a6ce9 and
+its database after the tree equals that of F11, the flow of that commit
+(the same checksum). P18 therefore gives no figure of the 1.2 RTL at
+833 ps. F11's own reports at global route, which P18 repeated:
 
 ==================================  ====================  ====================
-Figure                              F9 (1.2, 889 ps)      P18 (833 ps)
+Figure                              F9 (1.2, 889 ps)      F11 (1.3, 833 ps)
 ==================================  ====================  ====================
-Synthesized cells                   65,371                65,371
-Setup at SS after the tree repair   not kept              +3.4 ps
+Synthesized cells                   65,371                63,581
+Setup at SS after the tree repair   not kept              +7.4 ps
 Setup at SS at global route         +1.3 ps (F8)          +1.8 ps
 Hold at FF at global route          +15.0 ps (T1)         +15.0 ps
 SLVT share at global route          not kept              13.1% (9,018 cells)
@@ -152,8 +156,7 @@ Design area                         13,103 µm²            12,984 µm²
 Global route overflow               0                     0
 ==================================  ====================  ====================
 
-The flow meets 833 ps at global route on the 1.2 RTL, with SLVT on 13.1% of
-the cells, so sizing and flavour close the data paths within the leakage
-target, and the tracking loop's change (commit 20a6ce9) adds margin where
-flavour alone left -4.0 ps. The domain spread is left to the balance on
-the routed database.
+The flow meets 833 ps at global route with SLVT on 13.1% of the cells,
+within the leakage target, so sizing and flavour close the data paths that
+the tracking loop's change leaves. The domain spread is left to the balance
+on the routed database.

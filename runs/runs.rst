@@ -79,7 +79,7 @@ D3     2798981   DRC, 43 seeds on E16   n/a        n/a          n/a       n/a   
 A1     ba5c45c   timing of E15 at 833   -43.3      -16,028      +11.6     n/a         n/a     13,140       a1_budget_833.rst
 A2     ba5c45c   clock paths of E15     n/a        n/a          n/a       n/a         n/a     n/a          a1_budget_833.rst
 A3     ba5c45c   E15 at 833, all SLVT   -4.0       -4.4         n/a       n/a         n/a     n/a          a1_budget_833.rst
-P18    ba5c45c   global route, 833 ps   +1.8       0            +15.0     0           n/a     12,984       a1_budget_833.rst
+P18    20a6ce9   global route, 833 ps   +1.8       0            +15.0     0           n/a     12,984       a1_budget_833.rst
 B5     8ff6791   power on E15, grades   n/a        n/a          n/a       n/a         n/a     13,140       a1_budget_833.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
@@ -125,9 +125,10 @@ E16's. A1's slack is ``scripts/timing_classes.tcl`` at 833 ps with E15's
 SPEF (the sign-off command's slack check gave the same), and its hold the
 sign-off command's at FF, which the period does not change. A2 traced clock
 paths with a scratch script, and A3 is A1 with every data cell swapped to
-SLVT in memory. P18 ran the flow of commit ba5c45c on the release 1.2 RTL
-(the flow at 833 ps) through global routing, and its slack is the flow's own
-report there. B5 ran ``make power-breakdown idle-power`` of commit 8ff6791
+SLVT in memory. P18 was started on the release 1.2 RTL with the flow of
+commit ba5c45c, but synthesized again as the tracking loop's RTL changed,
+and its last pass equals F11 (commit 20a6ce9) through global routing; its
+slack is the flow's own report there. B5 ran ``make power-breakdown idle-power`` of commit 8ff6791
 at 889 ps and at 833 ps.
 
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
