@@ -52,7 +52,7 @@ INPUTS_cts       := flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_ne
 INPUTS_grt       := flow/global_route.tcl flow/global_route_report.tcl
 INPUTS_route     := flow/antenna.tcl flow/fill.tcl
 INPUTS_final     := flow/final_report.tcl flow/final_timing.tcl
-INPUTS_eco       := flow/eco.tcl flow/eco_round.tcl flow/eco_splice.tcl flow/eco_extract.tcl flow/eco_route.py flow/stage_report.tcl flow/fill.tcl flow/power_recovery.tcl
+INPUTS_eco       := flow/eco.tcl flow/eco_round.tcl flow/clock_balance.tcl flow/eco_splice.tcl flow/eco_extract.tcl flow/eco_route.py flow/stage_report.tcl flow/fill.tcl flow/power_recovery.tcl
 
 define update_stamp
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $@) changed"; fi

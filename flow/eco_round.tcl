@@ -23,6 +23,9 @@ foreach instance [$block getInsts] {
 
 global_route -start_incremental
 
+# Clock tree balance
+source $::env(CHEST_FLOW_DIR)/clock_balance.tcl
+
 # Repairs at both corners
 # Slew is repaired to 20% under the limits. The reroute that follows moves
 # wires on long nets: a repair to the limit itself left 6 far loads of one

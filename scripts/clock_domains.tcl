@@ -3,17 +3,19 @@
 # dsp_clk insertion delay and skew by gating domain
 # ============================================================================
 
-# Usage: DATABASE=x.odb CORNER=slow|fast [SPEF=x.spef | GLOBAL_ROUTE=1] \
-#            openroad -no_init -exit scripts/clock_domains.tcl
+# Usage: DATABASE=x.odb CORNER=slow|fast|typical [SPEF=x.spef | GLOBAL_ROUTE=1] \
+#            [OFFSET_REGISTERS="pattern ..."] openroad -no_init -exit scripts/clock_domains.tcl
 # One corner a session, because with both loaded a clock's latency mixes
 # them. Without SPEF the clock tree is timed on placement parasitics, or on
-# global-route parasitics with GLOBAL_ROUTE.
+# global-route parasitics with GLOBAL_ROUTE. OFFSET_REGISTERS names
+# registers clocked apart on purpose (glob patterns of instance names),
+# which the second table leaves out of the all-register figures.
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 source [file dirname [info script]]/../flow/clock_nets.tcl
 
 set corner $::env(CORNER)
-set corner_code [dict get {slow SS fast FF} $corner]
+set corner_code [dict get {slow SS fast FF typical TT} $corner]
 set library_folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Libraries of one corner
@@ -78,6 +80,7 @@ foreach pin [all_registers -clock dsp_clk -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
   dict set register_arrival [$instance getName] $arrival
   dict lappend arrivals $domain [list $arrival [clock_depth $net] $name]
+  dict set register_slew $name [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
 proc summary {label entries} {
@@ -137,3 +140,79 @@ set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $port_entries {
   list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 2]}]] 0]
 puts [format "port-register skew %.1f ps from the mean, at %s" {*}$worst]
+
+# ----------------------------------------------------------------------------
+# Domains against the register mean, with clock slew
+# ----------------------------------------------------------------------------
+
+set offset_patterns [expr {[info exists ::env(OFFSET_REGISTERS)] ? $::env(OFFSET_REGISTERS) : {}}]
+set all_mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / [llength $registers]}]
+puts ""
+puts "dsp_clk domains at $corner against the all-register mean, clock-pin slew at $corner, in ps"
+puts [format "%-42s %6s %7s %7s %7s %7s %6s %7s %6s" domain sinks depth mean min max spread offset slew]
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach domain [lsort [dict keys $arrivals]] {
+  set entries [dict get $arrivals $domain]
+  set values [lsort -real [lmap entry $entries {lindex $entry 0}]]
+  set depths [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set slew 0.0
+  foreach entry $entries {
+    set pin_slew [dict get $register_slew [lindex $entry 2]]
+    if {$pin_slew > $slew} {
+      set slew $pin_slew
+    }
+    if {$pin_slew > $worst_slew} {
+      set worst_slew $pin_slew
+      set worst_slew_pin [lindex $entry 2]
+    }
+  }
+  puts [format "%-42s %6d %3d-%-3d %7.1f %7.1f %7.1f %6.1f %+7.1f %6.1f" $domain [llength $values] \
+            [lindex $depths 0] [lindex $depths end] $mean [lindex $values 0] [lindex $values end] \
+            [expr {[lindex $values end] - [lindex $values 0]}] [expr {$mean - $all_mean}] $slew]
+}
+
+# All registers, with and without the offset registers
+proc all_register_line {label entries} {
+  set values [lsort -real [lmap entry $entries {lindex $entry 0}]]
+  if {![llength $values]} {
+    error "clock_domains: no registers for '$label'"
+  }
+  puts [format "%-42s %6d mean %7.1f spread %6.1f (%.1f to %.1f)" $label [llength $values] \
+            [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [expr {[lindex $values end] - [lindex $values 0]}] [lindex $values 0] [lindex $values end]]
+}
+set kept {}
+set offset {}
+proc register_instance {pin_name} {
+  regsub {/[^/]+$} $pin_name "" instance
+  return $instance
+}
+foreach entry $registers {
+  set name [register_instance [lindex $entry 2]]
+  set matched 0
+  foreach pattern $offset_patterns {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {$matched} {
+    lappend offset $entry
+  } else {
+    lappend kept $entry
+  }
+}
+foreach pattern $offset_patterns {
+  if {![llength [lsearch -all -inline -glob [lmap entry $registers {register_instance [lindex $entry 2]}] $pattern]]} {
+    error "clock_domains: offset register pattern '$pattern' matches no dsp_clk register"
+  }
+}
+all_register_line "all registers" $registers
+if {[llength $offset_patterns]} {
+  all_register_line "all registers without offset registers" $kept
+  puts "  offset registers: [llength $offset] matched by [llength $offset_patterns] patterns"
+} else {
+  puts "  offset registers: none named (OFFSET_REGISTERS)"
+}
+puts [format "worst register clock-pin slew at %s %.1f ps, at %s" $corner $worst_slew $worst_slew_pin]
