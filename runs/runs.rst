@@ -81,6 +81,7 @@ A2     ba5c45c   clock paths of E15     n/a        n/a          n/a       n/a   
 A3     ba5c45c   E15 at 833, all SLVT   -4.0       -4.4         n/a       n/a         n/a     n/a          a1_budget_833.rst
 P18    20a6ce9   global route, 833 ps   +1.8       0            +15.0     0           n/a     12,984       a1_budget_833.rst
 B5     8ff6791   power on E15, grades   n/a        n/a          n/a       n/a         n/a     13,140       a1_budget_833.rst
+C7     3e5ac63   ECO with balance, F9   n/a        n/a          n/a       n/a         0       n/a          c7_clock_balance.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
