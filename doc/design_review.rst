@@ -502,3 +502,86 @@ gave its reason, the commit that made it and its result on the release run
      - about 120 lines repeated in both stages (``duplicates``)
      - 35396f8
      - E14's DEF and SPEF equal E13's; M3 routed and spliced 65 nets
+
+6 Release 1.3 plan review
+=========================
+
+The plan of release 1.3, the same block closed at a 1.2 GHz speed grade
+with two sign-off configurations on one database and the clock tree
+balanced on its routed parasitics, was read once against the requirements,
+the release 1.2 design and records, and the sign-off command's rules on
+includes, the lock, power and record. The findings are listed below with
+the fix taken into the plan and the test or run that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 15 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - G1
+     - The 833 ps configuration's workload would be simulated at 889 ps,
+       the design file's first clock, so its power check fails, and the
+       drop at 1.2 GHz rests on that figure. The power scripts assume
+       889 ps and a fixed between-slot window that ends after the run at
+       833 ps.
+     - high
+     - ``signoff/chest_1g2.toml`` and its ECO variant run the workload with
+       ``+period_ns=0.833`` ahead of the one that sign-off appends; modes
+       and power stay out of the shared ``signoff/chest_common.toml``. The
+       power scripts take ``POWER_PERIOD_NS`` and count the between-slot
+       window in cycles.
+     - run B5 (``make power-breakdown idle-power`` at both periods on
+       E15), and the power check of ``chest_1g2``
+     - B5: 1.291 mW between slots at 889 ps, equal to B4, and 1.328 mW at
+       833 ps; the window check failed on four bad windows
+   * - G2
+     - At 833 ps the 1.2 database misses by about 39 ps, which flavour
+       cannot give within the leakage target, and a plan that tries the RTL
+       last ends with the grade pending.
+     - high
+     - The 1.2 database is timed at 833 ps by class and the deficit split
+       by cause before any flow run; the RTL change on the class that only
+       the RTL can close comes first; the SLVT aim and the threshold
+       recovery's margin follow from the leakage target and the two grades.
+     - runs A1 to A3 (``runs/a1_budget_833.rst``), commit 20a6ce9, F11
+     - A3: with every data cell in SLVT only the tracking loop's step
+       multiply fails (-4.0 ps); after its change F11 meets 833 ps at
+       global route with 13.1% SLVT
+   * - G3
+     - A tree with less insertion delay clocks the block early at a top
+       balanced for 1.2, taking time from the RE input's setup and the
+       equalizer's hold.
+     - high
+     - The mean insertion delay stays within 10 ps of 1.2's at each
+       corner, and the balance on the routed database aims every gating
+       domain at the registers' mean before it.
+     - the final database's ``scripts/clock_domains.tcl`` and the hand-off
+       Liberty's clock figures
+     - see the release 1.3 record
+   * - G4
+     - The metal-only ECO test's patch holds 1.2's release value as context
+       and in its expected reads, so it no longer applies once the field
+       reads 1.3.
+     - medium
+     - The patch is regenerated against the 1.3 sources in the commit that
+       moves the field, and the patched copy's model tests run once.
+     - commit 25fe1aa
+     - the patch applies to the 1.3 sources, the copy's 19 model tests
+       pass, and its generator writes every case but ``kernel_rewrite``
+       equal to the committed ones
+   * - G5
+     - The recorded figures hold no row for ``chest_1g2`` and 1.2's setup
+       slack for ``chest``, so a release run that records at the closing
+       commit fails ``record``.
+     - medium
+     - Each configuration is recorded with ``--record`` in a run of its
+       own on a build of the candidate commit, and those figures alone
+       make the closing commit.
+     - the release 1.3 record
+     - see the release 1.3 record
+

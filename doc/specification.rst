@@ -12,7 +12,8 @@ the channel on the DMRS pilots, tracks timing and frequency drift on the TRS
 pilots, interpolates the pilot estimates across frequency with a Wiener filter,
 and delivers one estimate per input resource element after a fixed latency of
 L cycles. The block is implemented flat, as the single level ``chest``, on the
-ASAP7 kit at 1.125 GHz (889 ps) on ``dsp_clk``. The register file runs on
+ASAP7 kit in two speed grades on one database: 1.125 GHz (889 ps) and 1.2 GHz
+(833 ps) on ``dsp_clk``. The register file runs on
 ``apb_clk`` at 100 MHz, asynchronous to ``dsp_clk``. The block shares the
 modem's DSP clock, so each slot finishes early and the clocks are gated for the
 rest of it.
@@ -84,7 +85,8 @@ wrapper modules (``sram_256x64``, ``sram_256x128``, ``clock_gate``,
 =======================  ======================================================
 Target                   Value
 =======================  ======================================================
-``dsp_clk``              889 ps at SS, 0.63 V, 100 C, hold also met at FF
+``dsp_clk``              889 ps and 833 ps at SS, 0.63 V, 100 C, hold also met
+                         at FF (section 9.1)
 Clock uncertainty        27 ps setup, 8 ps hold
 ``apb_clk``              10 ns, asynchronous to ``dsp_clk``
 Scan shift               100 MHz on both clocks
@@ -355,8 +357,8 @@ the second stage. At 8 taps the tree holds 57 rows over the same nine levels.
 The rotator's first stage is kept the lighter one, because its operands travel
 from the interpolator.
 
-Every stage of these trees must use at least 60% of the 889 ps period, which is
-533 ps at SS after routing. REG_LEVEL is chosen so that both stages of each
+Every stage of these trees must use at least 60% of the period, which is
+533 ps at 889 ps and 500 ps at 833 ps, at SS after routing. REG_LEVEL is chosen so that both stages of each
 tree pass that floor. A stage that falls short is merged with its neighbour,
 never padded.
 
@@ -385,8 +387,9 @@ uncertainty, as given below.
 Path               Budget                     Placement that meets it
 =================  =========================  ================================================
 RE pins to S1      889 - 310 - 27 = 552 ps    S1 registers at the inner corner, beside the
-                                              RE pins
+                   833 - 310 - 27 = 496 ps    RE pins
 S24 to pins        889 - 445 - 27 = 417 ps    output registers directly above their pins,
+                   833 - 445 - 27 = 361 ps
                                               the budget covering clock insertion,
                                               clock-to-output and wire
 APB pins           10 - 4.5 = 5.5 ns          register file beside the APB pins
@@ -962,11 +965,25 @@ sign-off configuration.
 =============  ==========  ===========================================================
 Name           Kind        Value
 =============  ==========  ===========================================================
-``dsp_clk``    clock       889 ps in ``func``, 10 ns in ``shift``
+``dsp_clk``    clock       889 or 833 ps in ``func`` by grade, 10 ns in ``shift``
 ``apb_clk``    clock       10 ns in both modes, asynchronous to ``dsp_clk``
 ``func``       mode        ``scan_en`` = 0
 ``shift``      mode        ``scan_en`` = 1, both clocks at 100 MHz
 =============  ==========  ===========================================================
+
+The SDC takes the period of ``dsp_clk`` in ``func`` from ``DSP_PERIOD`` (889
+or 833, in ps) and stops without it. ``signoff/chest.toml`` judges the
+1.125 GHz grade and ``signoff/chest_1g2.toml`` the 1.2 GHz grade, on the same
+database, with the entries that both share in ``signoff/chest_common.toml``.
+The 833 ps configuration simulates its power workload at 833 ps. The flow
+implements 833 ps, so every ``dsp_clk`` path keeps 56 ps more at 889 ps. That
+covers the 37 ps of setup at SS that a metal-only change asks of the base
+(Metal-Only ECO note, section 5), and the ECO stage's threshold recovery
+keeps 5 ps at 833 ps for the difference between its timing and sign-off's.
+Hold does not depend on the period, and its repairs aim 15 ps past zero at
+both grades for the 12 ps that the same note asks. The neighbours' delays
+stay in picoseconds at both grades, and scan shift and ``apb_clk`` keep
+100 MHz.
 
 9.2 Clock gating
 ----------------
@@ -1354,8 +1371,22 @@ arrive 34.9 ps before the mean (-10.5 ps on E13), so the spread of all
 ``dsp_clk`` register arrivals stays at 74.0 ps (74.5 ps on E13), the
 sign-off clock skew at 69.4 ps (70.7 ps), and the port-register skew,
 set by the rotator's output registers, rose to 36.2 ps against the limit
-of 44.45 ps (27.3 ps). Balancing on the routed tree, or a routing shift by
-depth in the trim, is left open.
+of 44.45 ps (27.3 ps).
+
+Since release 1.3 the ECO stage therefore balances the gating domains on the
+routed database (``flow/clock_balance.tcl``, in its first round). It measures
+each domain's mean register arrival on the extracted parasitics at SS and
+FF and, for a domain more than 6 ps from the registers' mean, hangs its gate
+up to two levels higher on the tree and adds up to two buffers beside it,
+with delays measured on the routed tree and on probe cells before any edit.
+The round's legalisation, scratch routing and extraction then take the
+edited nets. A tolerance of 6 ps each way, with the widest span measured
+inside a domain (22.8 ps in the interpolator), bounds the register spread at
+34.8 ps against the target of 40 ps. On release 1.2's routed database the
+spread of all ``dsp_clk`` register arrivals at SS fell from 73.5 to 30.3 ps,
+the port-register skew from 37.7 to 11.3 ps, and the registers' mean moved
+by 0.4 ps (run C7). The step does not shorten the gates' own trees, which
+set the tree's depth of 9 to 14 cells (run A2).
 
 The tree builder hangs every register on the nearest leaf of its gate's
 tree, however far that leaf lies. Each held kernel word has 72 word
