@@ -82,6 +82,8 @@ A3     ba5c45c   E15 at 833, all SLVT   -4.0       -4.4         n/a       n/a   
 P18    20a6ce9   global route, 833 ps   +1.8       0            +15.0     0           n/a     12,984       a1_budget_833.rst
 B5     8ff6791   power on E15, grades   n/a        n/a          n/a       n/a         n/a     13,140       a1_budget_833.rst
 C7     3e5ac63   ECO with balance, F9   n/a        n/a          n/a       n/a         0       n/a          c7_clock_balance.rst
+F11    20a6ce9   GDS, 1.3 flow, 833 ps  +23.9      0            n/a       0           0       12,984       e17_first_1g2_base.rst
+E17    3e5ac63   ECO on F11, balance    +1.5       0            +9.5      n/a         0       n/a          e17_first_1g2_base.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -131,6 +133,10 @@ commit ba5c45c, but synthesized again as the tracking loop's RTL changed,
 and its last pass equals F11 (commit 20a6ce9) through global routing; its
 slack is the flow's own report there. B5 ran ``make power-breakdown idle-power`` of commit 8ff6791
 at 889 ps and at 833 ps.
+
+F11's slack is the flow's own final report at 833 ps, and E17's the
+project's ``scripts/timing_classes.tcl`` at 833 ps on its SPEF; neither was
+signed off. F11's area is its design area at global route.
 
 The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
 ``runs/f1_final.png``, ``runs/f2_final.png``, ``runs/e2_final.png``,

@@ -14,6 +14,20 @@ outline whose upper-right quarter is left to the FFT engine's buffer SRAMs.
 
 ## Releases
 
+Release 1.3, a 1.2 GHz (833 ps) speed grade of the same block on one
+database with the 1.125 GHz grade, is in progress and not signed off;
+release 1.2 stays the signed-off release. Each grade has its own sign-off
+configuration (`signoff/chest.toml` at 889 ps, `signoff/chest_1g2.toml` at
+833 ps), the flow implements 833 ps, and the ECO stage balances the clock
+tree's gating domains on the routed database. The first 1.3 database (runs
+F11 and E17, `runs/e17_first_1g2_base.rst`) keeps +1.5 ps of setup at SS at
+833 ps and +57.5 ps at 889 ps by the project's own timing script, but it
+was not signed off, and it misses three targets: the register clock spread
+at SS is 42.1 ps against 40, the mean insertion delay lies 13.8 ps below
+1.2's against 10, and hold at FF is +9.5 ps against the 12 ps that a
+metal-only change asks. The budget that set the 1.3 changes is recorded in
+`runs/a1_budget_833.rst`.
+
 Release 1.2 is commit 2798981 and is the signed-off release
 (`runs/s22_release_1_2.rst`). It makes the block ready for metal-only ECOs
 at the same function, as a drop-in for 1.1: the same ports, pins, outline,
@@ -184,7 +198,7 @@ The hand-off views are built by `make handoff` after `make signoff`, into
 | Liberty, functional mode, early and late views per corner | `chest_ss_min.lib`, `chest_ss_max.lib`, `chest_ff_min.lib`, `chest_ff_max.lib` |
 | Netlist for simulation, and with physical cells for LVS | `chest.v`, `chest_lvs.v` |
 | Extracted parasitics | `chest_rc0.spef` |
-| Constraints by mode, plain numbers | `chest_func.sdc`, `chest_shift.sdc` |
+| Constraints by grade and mode, plain numbers | `chest_func.sdc`, `chest_shift.sdc` (889 ps), `chest_1g2_func.sdc`, `chest_1g2_shift.sdc` (833 ps) |
 | Scan chains | `chest_scan_chains.txt` |
 
 Release 1.0's views had one Liberty file per corner (`chest_ss.lib`,
@@ -199,7 +213,7 @@ latency note (`doc/latency.rst`) go with the views.
 | `make final` | synthesis to GDS (`build/flow/results/asap7/chest/base`) |
 | `make eco` | the ECO stage on the routed database, with its final report and GDS (`.../base_eco`) |
 | `make eco-metal METAL_ECO=NAME` | a metal-only ECO from the patch `eco/NAME/change.patch` on the routed base, with its own checks and `signoff run signoff/chest_eco_metal.toml` |
-| `make signoff` | everything above, then the project's own checks and `signoff run signoff/chest.toml` |
+| `make signoff` | everything above, then the project's own checks and `signoff run` of `signoff/chest.toml` (889 ps) and `signoff/chest_1g2.toml` (833 ps) |
 | `make handoff` | the hand-off views of the signed-off database in `build/handoff` |
 | `make power-breakdown`, `make idle-power` | power of the workload run and between slots from a simulation of the final netlist, in `build/power` |
 | `make own-checks` | the project's own checks on the final database |
@@ -231,8 +245,8 @@ It runs the model's unit tests, regenerates the cases and compares them with
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It took 7 minutes 41 seconds on a clean checkout of commit 79e65ab with
-an empty HOME and the default 8 threads, with no other run on the machine.
+It took 10 minutes 38 seconds on a clean checkout of commit a5aa227 with
+an empty HOME and the default 8 threads, with other runs on the machine.
 
 ## Repository
 
