@@ -20,17 +20,30 @@
 source $::env(CHEST_FLOW_DIR)/clock_nets.tcl
 
 # Settings
-# Each domain's mean must come within the tolerance of the target. Two
-# domains at opposite ends of it, with the widest spans inside a domain
-# measured on release 1.2 (13.5 ps below its mean and 9.3 ps above, both in
-# u_wiener_interp/u_clock_gate/u_cell), give a spread of 2 x 6 + 22.8 =
-# 34.8 ps, which leaves 5.2 ps of the specification's 40 ps for what routing
-# the edited nets moves. Plans aim at half the tolerance. The step prints
-# the same bound from the spans that it measures.
+# The specification bounds the spread of all dsp_clk register arrivals at
+# SS by 40 ps (window). A domain is edited only where its registers, its
+# lowest and its highest, reach out of the window centred on the target,
+# narrowed by the guard on each side for what routing the edited nets
+# moves. Run E17 balanced each domain's mean to within 6 ps of the target
+# instead: the spans inside the domains (up to 13.5 ps below a domain's
+# mean and 9.3 ps above on release 1.2) then set the spread, which ended at
+# 42.1 ps, and every domain off its mean by 6 ps was edited and rerouted.
+# Plans aim at 3 ps inside the narrowed window.
+#
+# The target is the mean arrival of release 1.2's registers (reference,
+# SS and FF in ps, by scripts/clock_domains.tcl on release 1.2's final
+# database, run E15), since a top balanced for 1.2 clocks the block at that
+# mean; with the reference empty, the mean found in the first round. Where
+# the mean lies below the target by more than the aim, a chain of buffers
+# goes into the common trunk, above the point where any two registers'
+# clock paths part, so that common path pessimism removal takes its derate
+# out of every register-to-register check.
 array set ::clock_balance {
     clock      dsp_clk
-    tolerance  6.0
+    window     40.0
+    guard      4.0
     aim        3.0
+    reference  {406.5 236.0}
     reach      50.0
     levels     2
     buffers    2
@@ -374,6 +387,48 @@ proc balance_leaving {root changes} {
     }
 }
 
+# Chain of buffer masters put in front of a tree pin, placed on its cell
+proc balance_insert_chain {block database root chain count_name} {
+    upvar 1 $count_name count
+    set descriptions {}
+    set location [[$root getInst] getLocation]
+    foreach master_name $chain {
+        while {[$block findInst "clock_balance_buffer_$count"] ne "NULL"
+               || [$block findNet "clock_balance_net_$count"] ne "NULL"} {
+            incr count
+        }
+        set buffer [odb::dbInst_create $block [$database findMaster $master_name] "clock_balance_buffer_$count"]
+        set output [odb::dbNet_create $block "clock_balance_net_$count"]
+        $output setSigType CLOCK
+        set input_net [$root getNet]
+        $root disconnect
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $output
+        $root connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        lappend descriptions "[$buffer getName] $master_name"
+    }
+    return $descriptions
+}
+
+# Mean that a domain should take: its own where its registers lie inside
+# the window of HALF around the target, else the nearest mean that puts
+# them inside with the aim to spare, or the window's centre for a domain
+# wider than the window. LOW and HIGH are its reach below and above its mean.
+proc balance_ideal {mean low high target half} {
+    set lowest  [expr {$target - $half + $low}]
+    set highest [expr {$target + $half - $high}]
+    if {$lowest > $highest} {
+        return [expr {($lowest + $highest) / 2.0}]
+    }
+    if {$mean >= $lowest && $mean <= $highest} {
+        return $mean
+    }
+    set margin [expr {min($::clock_balance(aim), ($highest - $lowest) / 2.0)}]
+    return [expr {min(max($mean, $lowest + $margin), $highest - $margin)}]
+}
+
 proc balance_clock_domains {} {
     set block    [ord::get_db_block]
     set database [ord::get_db]
@@ -460,16 +515,24 @@ proc balance_clock_domains {} {
     }
     set mean_slow [balance_mean $all_slow]
     set mean_fast [balance_mean $all_fast]
+    set reference $::clock_balance(reference)
+    if {[llength $reference] && ([llength $reference] != 2 || ![string is double -strict [lindex $reference 0]]
+                                 || ![string is double -strict [lindex $reference 1]])} {
+        error "clock_balance: the reference must give the slow and the fast mean in ps, not '$reference'"
+    }
     if {$round > 1 && [info exists ::clock_balance_target]} {
         set target $::clock_balance_target
+    } elseif {[llength $reference]} {
+        set target [lindex $reference 0]
+        set ::clock_balance_target $target
     } else {
         set target $mean_slow
         set ::clock_balance_target $target
     }
-    puts [format "clock balance: round %d, %d registers, mean %.1f ps at SS and %.1f ps at FF, target %.1f ps, tolerance %.1f ps" \
-              $round [llength $all_slow] $mean_slow $mean_fast $target $::clock_balance(tolerance)]
-    puts [format "clock balance: domains reach %.1f ps below their mean and %.1f ps above, so the spread stays within %.1f ps at the tolerance" \
-              $below_span $above_span [expr {2 * $::clock_balance(tolerance) + $below_span + $above_span}]]
+    set half [expr {$::clock_balance(window) / 2.0 - $::clock_balance(guard)}]
+    puts [format "clock balance: round %d, %d registers, mean %.1f ps at SS and %.1f ps at FF, target %.1f ps, window %.1f ps, edits aim within %.1f ps of the target" \
+              $round [llength $all_slow] $mean_slow $mean_fast $target $::clock_balance(window) $half]
+    puts [format "clock balance: domains reach %.1f ps below their mean and %.1f ps above" $below_span $above_span]
 
     # Nets of the tree above the gates
     set tree_nets {}
@@ -583,8 +646,12 @@ proc balance_clock_domains {} {
     dict for {domain entries} $domains {
         set depths [lsort -integer [lmap entry $entries {lindex $entry 2}]]
         set root [dict get $roots $domain]
+        set slow_sorted [lsort -real [lmap entry $entries {lindex $entry 0}]]
+        set slow_mean [balance_mean $slow_sorted]
         dict set state $domain [dict create \
             sinks  [llength $entries] \
+            low    [expr {$slow_mean - [lindex $slow_sorted 0]}] \
+            high   [expr {[lindex $slow_sorted end] - $slow_mean}] \
             depth  [list [lindex $depths 0] [lindex $depths end]] \
             mean   [dict create slow [balance_mean [lmap entry $entries {lindex $entry 0}]] \
                                 fast [balance_mean [lmap entry $entries {lindex $entry 1}]]] \
@@ -618,22 +685,102 @@ proc balance_clock_domains {} {
         }
     }
 
-    # Plans, largest error first
+    # Common trunk
+    # The trunk is the run of single-load buffers from the port. Its last
+    # buffer's input is the root of a chain that delays every register, SRAM
+    # clock pin and port-facing register alike. The chain is chosen on
+    # probes as a domain's is, for the least error at both corners.
+    set trunk {}
+    if {[llength $reference]} {
+        set need_slow [expr {[lindex $reference 0] - $mean_slow}]
+        set need_fast [expr {[lindex $reference 1] - $mean_fast}]
+        puts [format "clock balance: mean %+.1f ps at SS and %+.1f ps at FF from the reference %.1f and %.1f ps" \
+                  [expr {-$need_slow}] [expr {-$need_fast}] {*}$reference]
+        if {$need_slow > $::clock_balance(aim)} {
+            set trunk_root NULL
+            set net [$block findNet $port_net]
+            while {1} {
+                set loads [balance_loads $net]
+                if {[llength $loads] != 1 || ![balance_is_buffer [[lindex $loads 0] getInst]]} {
+                    break
+                }
+                set load [lindex $loads 0]
+                set driver [net_driver $net]
+                if {$driver ne "NULL" && [balance_is_buffer [$driver getInst]]} {
+                    set trunk_root $load
+                }
+                set net [[balance_output [$load getInst]] getNet]
+            }
+            if {$trunk_root eq "NULL"} {
+                error "clock_balance: no trunk of two single-load buffers below $port_net to delay"
+            }
+            set trunk_net [$trunk_root getNet]
+            set trunk_load [expr {[balance_net_capacitance $trunk_net]
+                                  - [balance_pin_capacitance [[[$trunk_root getInst] getMaster] getName] A]}]
+            set runs [list [list $trunk_load {} 1]]
+            lappend runs {*}[lmap chain [lrange $chains 1 end] {list $trunk_load $chain 1}]
+            set results [balance_probe $trunk_net $trunk_root $runs]
+            set trunk_base [lindex $results 0]
+            set options {}
+            foreach run [lrange $runs 1 end] result [lrange $results 1 end] {
+                set shift {}
+                foreach corner {slow fast} {
+                    dict set shift $corner [expr {[dict get $result drive $corner] + [dict get $result gate $corner]
+                                                  - [dict get $trunk_base drive $corner] - [dict get $trunk_base gate $corner]}]
+                }
+                set score [expr {max(abs([dict get $shift slow] - $need_slow), abs([dict get $shift fast] - $need_fast))}]
+                lappend options [dict create chain [lindex $run 1] shift $shift score $score \
+                                     edits [llength [lindex $run 1]] root $trunk_root]
+            }
+            # The fewest buffers within the aim at both corners, else the
+            # least error
+            set within {}
+            foreach option $options {
+                if {[dict get $option score] <= $::clock_balance(aim)} {
+                    lappend within $option
+                }
+            }
+            set best ""
+            foreach option [expr {[llength $within] ? $within : $options}] {
+                set key [dict get $option score]
+                if {[llength $within]} {
+                    set key [expr {1000.0 * [dict get $option edits] + $key}]
+                }
+                if {$best eq "" || $key < $best} {
+                    set best $key
+                    set trunk $option
+                }
+            }
+            set events [balance_event $events [$trunk_net getName] [dict get $trunk shift]]
+            puts [format "clock balance: trunk at %s, buffers {%s}, %+.1f ps at SS and %+.1f ps at FF expected" \
+                      [[$trunk_root getInst] getName] [join [dict get $trunk chain] " "] \
+                      [dict get $trunk shift slow] [dict get $trunk shift fast]]
+        } elseif {$need_slow < -$::clock_balance(aim)} {
+            puts [format "clock balance: the mean lies %.1f ps above the reference, which the trunk cannot take back" \
+                      [expr {-$need_slow}]]
+        }
+    }
+
+    # Plans, furthest out of the window first
     set order {}
     dict for {domain values} $state {
-        lappend order [list [expr {abs([dict get $values mean slow] - $target)}] $domain]
+        set mean_now [expr {[dict get $values mean slow] + [balance_event_sum $events [dict get $values path] slow]}]
+        set ideal [balance_ideal $mean_now [dict get $values low] [dict get $values high] $target $half]
+        lappend order [list [expr {abs($mean_now - $ideal)}] $domain]
     }
     set changes {}
     set load_changes {}
     foreach domain [lmap entry [lsort -real -decreasing -index 0 $order] {lindex $entry 1}] {
         set values [dict get $state $domain]
         set root [dict get $roots $domain]
-        set now [expr {[dict get $values mean slow] + [balance_event_sum $events [dict get $values path] slow] - $target}]
-        if {abs($now) <= $::clock_balance(tolerance)} {
+        set mean_now [expr {[dict get $values mean slow] + [balance_event_sum $events [dict get $values path] slow]}]
+        set ideal [balance_ideal $mean_now [dict get $values low] [dict get $values high] $target $half]
+        set now [expr {$mean_now - $ideal}]
+        if {abs($now) < 0.5} {
             continue
         }
         if {$root eq "NULL"} {
-            puts [format "clock balance: %s %+.1f ps from the target, without a root of its own, left as it is" $domain $now]
+            puts [format "clock balance: %s %+.1f ps out of the window, without a root of its own, left as it is" $domain $now]
             continue
         }
         set root_capacitance [balance_pin_capacitance [[[$root getInst] getMaster] getName] [[$root getMTerm] getName]]
@@ -703,7 +850,7 @@ proc balance_clock_domains {} {
                 lassign [balance_probe $level_net $root [list [list [balance_net_capacitance $level_net] {} 0] \
                                                                  [list $load {} 1]]] reference alone
                 set runs [list [list $load {} 1]]
-                set error [expr {[dict get $values mean slow] - $target
+                set error [expr {[dict get $values mean slow] - $ideal
                                  + [dict get $driver_arrivals $net_name slow] + [balance_wire $wire_model slow $length]
                                  + [dict get $alone gate slow] - [dict get $root_arrival slow] - [dict get $base gate slow]}]
                 if {$error < -$::clock_balance(aim)} {
@@ -734,7 +881,7 @@ proc balance_clock_domains {} {
                     dict set shift $corner [expr {$own + [balance_event_sum $trial $above $corner]}]
                 }
                 lappend candidates [dict create level $level chain $chain direct $direct shift $shift \
-                    join $join error [expr {[dict get $values mean slow] + [dict get $shift slow] - $target}] \
+                    join $join error [expr {[dict get $values mean slow] + [dict get $shift slow] - $ideal}] \
                     edits [expr {$level + [llength $chain]}] net $net_name path $above leave $leave]
             }
         }
@@ -759,7 +906,7 @@ proc balance_clock_domains {} {
             }
         }
         if {$chosen eq "" || abs([dict get $chosen error]) >= abs($now)} {
-            puts [format "clock balance: %s %+.1f ps from the target, and no edit brings it nearer (%d candidates)" \
+            puts [format "clock balance: %s %+.1f ps out of the window, and no edit brings it nearer (%d candidates)" \
                       $domain $now [llength $candidates]]
             continue
         }
@@ -776,7 +923,7 @@ proc balance_clock_domains {} {
         dict set state $domain path [dict get $chosen path]
         dict set state $domain plan $chosen
         lappend changes $domain
-        puts [format "clock balance: %s %+.1f ps from the target, plan %d up and buffers {%s}, %+.1f ps expected (%d candidates)" \
+        puts [format "clock balance: %s %+.1f ps out of the window, plan %d up and buffers {%s}, %+.1f ps expected (%d candidates)" \
                   $domain $now [dict get $chosen level] [join [dict get $chosen chain] " "] \
                   [dict get $chosen error] [llength $candidates]]
     }
@@ -799,6 +946,10 @@ proc balance_clock_domains {} {
     # New buffers are placed on their gate, and the round's detailed
     # placement legalises them.
     set count 0
+    if {$trunk ne ""} {
+        set descriptions [balance_insert_chain $block $database [dict get $trunk root] [dict get $trunk chain] count]
+        puts "clock balance: trunk edit [join $descriptions {, }]"
+    }
     foreach domain $changes {
         set plan [dict get $state $domain plan]
         set root [dict get $roots $domain]
@@ -823,24 +974,7 @@ proc balance_clock_domains {} {
                 set net $input_net
             }
         }
-        set location [[$root getInst] getLocation]
-        foreach master_name [dict get $plan chain] {
-            while {[$block findInst "clock_balance_buffer_$count"] ne "NULL"
-                   || [$block findNet "clock_balance_net_$count"] ne "NULL"} {
-                incr count
-            }
-            set buffer [odb::dbInst_create $block [$database findMaster $master_name] "clock_balance_buffer_$count"]
-            set output [odb::dbNet_create $block "clock_balance_net_$count"]
-            $output setSigType CLOCK
-            set input_net [$root getNet]
-            $root disconnect
-            [$buffer findITerm A] connect $input_net
-            [$buffer findITerm Y] connect $output
-            $root connect $output
-            $buffer setLocation {*}$location
-            $buffer setPlacementStatus PLACED
-            lappend descriptions "[$buffer getName] $master_name"
-        }
+        lappend descriptions {*}[balance_insert_chain $block $database $root [dict get $plan chain] count]
         dict set state $domain edit [join $descriptions ", "]
     }
 
@@ -865,7 +999,8 @@ proc balance_clock_domains {} {
         }
         set slow_after [expr {[dict get $values mean slow] + [dict get $shift slow]}]
         set fast_after [expr {[dict get $values mean fast] + [dict get $shift fast]}]
-        if {abs($slow_after - $target) > $::clock_balance(tolerance)} {
+        if {$slow_after - [dict get $values low] < $target - $::clock_balance(window) / 2.0
+            || $slow_after + [dict get $values high] > $target + $::clock_balance(window) / 2.0} {
             incr outside
         }
         puts [format "%-48s %6d %7s %8.1f %8.1f %8.1f %8.1f  %s" $domain [dict get $values sinks] $depth_text \
@@ -893,7 +1028,7 @@ proc balance_clock_domains {} {
     puts [format "clock balance: all registers at FF, mean %.1f > %.1f ps, spread %.1f > %.1f ps" \
               $mean_fast [balance_mean $after_fast] [expr {[lindex $before_fast end] - [lindex $before_fast 0]}] \
               [expr {[lindex $after_fast end] - [lindex $after_fast 0]}]]
-    puts "clock balance: [llength $changes] domains edited, $outside expected outside the tolerance"
+    puts "clock balance: [llength $changes] domains edited[expr {$trunk eq "" ? "" : " and the trunk delayed"}], $outside expected to reach out of the window"
     set ::clock_balance_edits   [llength $changes]
     set ::clock_balance_outside $outside
 }

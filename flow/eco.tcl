@@ -54,18 +54,22 @@ proc extract_corner_parasitics {database spef} {
 
 # Sign-off measures
 # Setup at the slow corner, hold at both, slew over the libraries'
-# limits at either.
+# limits at either. Hold at FF counts as failing below the floor that a
+# metal-only ECO asks the base to keep (Cornwallite-CHEST Metal-Only ECO,
+# section 5), in ps: run E17 ended its two rounds at 9.5 ps, since only
+# negative slack sent it into another.
+set ::eco_hold_floor 12
 proc report_eco {label} {
     report_stage $label
     set setup_failing [llength [find_timing_paths -path_delay max -scenes slow \
                                     -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
     set hold_failing  [llength [find_timing_paths -path_delay min -scenes fast \
-                                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+                                    -group_path_count 100000 -endpoint_path_count 1 -slack_max $::eco_hold_floor]]
     set slow_hold_failing [llength [find_timing_paths -path_delay min -scenes slow \
                                         -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
     set ::eco_failing [expr {$setup_failing + $hold_failing + $slow_hold_failing}]
     puts "eco $label: failing setup endpoints (slow) $setup_failing"
-    puts "eco $label: failing hold endpoints (fast)  $hold_failing"
+    puts "eco $label: hold endpoints (fast) under $::eco_hold_floor ps $hold_failing"
     puts "eco $label: failing hold endpoints (slow)  $slow_hold_failing"
     puts "eco $label: slew violations               [sta::max_slew_violation_count]"
     puts "eco $label: capacitance violations        [sta::max_capacitance_violation_count]"
@@ -156,11 +160,13 @@ source $::env(CHEST_FLOW_DIR)/eco_splice.tcl
 # estimates, so a path through one can come out short once it is routed
 # (run E6: a scan input 30.3 ps over the hold margin before the ECO read
 # -1.6 ps after it, once a slew buffer had taken the other loads off its
-# driver). A second round repairs what the first left.
-for {set ::eco_round 1} {$::eco_round <= 2} {incr ::eco_round} {
+# driver). A second round repairs what the first left, and a third what
+# the second's clock balance moved.
+set ::eco_rounds 3
+for {set ::eco_round 1} {$::eco_round <= $::eco_rounds} {incr ::eco_round} {
     source $::env(CHEST_FLOW_DIR)/eco_round.tcl
     if {$::eco_failing == 0} {
         break
     }
 }
-puts "eco: [expr {min($::eco_round, 2)}] rounds, $::eco_failing failing endpoints left"
+puts "eco: [expr {min($::eco_round, $::eco_rounds)}] rounds, $::eco_failing failing endpoints left"
