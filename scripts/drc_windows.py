@@ -12,14 +12,17 @@ import re
 import sys
 
 import klayout.db as db
+import klayout.rdb as rdb
 
-WINDOW_UM = 10.0
+WINDOW_UM      = 10.0
 BOUNDARY_LAYER = 235
-SMALL_UM = 1.0
-HALO_UM = 0.8
-LEAD = 0.66
-MARGIN = 0.01
-FEWEST = 100
+
+# A window file holds every shape within 0.6 um of its window, and some
+# files also hold one tap cell from farther away (32 shapes). A window's
+# reach therefore holds the file when at most 1% of its shapes, or of its
+# markers, lie beyond it.
+REACH_UM = 0.6
+STRAY    = 0.01
 
 
 def fail(message):
@@ -51,6 +54,81 @@ def read_report(folder):
     return drc["status"], violations, stock, sample
 
 
+# Markers of one window file
+
+def read_markers(path, top, dbu):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    report = rdb.ReportDatabase("")
+    try:
+        report.load(str(path))
+    except RuntimeError as error:
+        fail(f"{path} cannot be read ({error})")
+    boxes = []
+    for item in report.each_item():
+        rule = report.category_by_id(item.category_id()).name()
+        cell = report.cell_by_id(item.cell_id()).name()
+        if cell != top:
+            fail(f"{path} has a {rule} marker in cell {cell}, not in {top}")
+        box = None
+        for value in item.each_value():
+            if value.is_box():
+                box = value.box()
+            elif value.is_polygon():
+                box = value.polygon().bbox()
+            elif value.is_edge():
+                box = value.edge().bbox()
+            elif value.is_edge_pair():
+                box = value.edge_pair().bbox()
+            elif value.is_path():
+                box = value.path().bbox()
+            if box is not None:
+                break
+        if box is None:
+            fail(f"{path} has a {rule} marker with no shape")
+        boxes.append(box.to_itype(dbu))
+    return boxes
+
+
+# Windows whose reach holds a set of boxes
+
+def span(low, high, size, count, reach):
+    first = -((reach - low) * count // size) - 1
+    last = (high + reach) * count // size
+    return max(first, 0), min(last, count - 1)
+
+
+def holders(boxes, die, columns, rows, reach):
+    tally = [[0] * (rows + 1) for _ in range(columns + 1)]
+    for box in boxes:
+        first_column, last_column = span(box.left - die.left, box.right - die.left,
+                                         die.width(), columns, reach)
+        first_row, last_row = span(box.bottom - die.bottom, box.top - die.bottom,
+                                   die.height(), rows, reach)
+        if first_column > last_column or first_row > last_row:
+            continue
+        tally[first_column][first_row] += 1
+        tally[last_column + 1][first_row] -= 1
+        tally[first_column][last_row + 1] -= 1
+        tally[last_column + 1][last_row + 1] += 1
+
+    # Running sums give the boxes in reach of each window
+    for column in range(columns + 1):
+        for row in range(1, rows + 1):
+            tally[column][row] += tally[column][row - 1]
+    for column in range(1, columns + 1):
+        for row in range(rows + 1):
+            tally[column][row] += tally[column - 1][row]
+    least = len(boxes) * (1 - STRAY)
+    return [(column, row) for column in range(columns) for row in range(rows)
+            if tally[column][row] >= least]
+
+
+def named(windows):
+    return ", ".join(f"({column}, {row})" for column, row in windows[:4]) + \
+        (" ..." if len(windows) > 4 else "")
+
+
 # Place of one window
 
 def locate(path):
@@ -64,71 +142,58 @@ def locate(path):
     if top is None:
         fail(f"{path} has no single top cell")
 
-    # Die outline and small shapes
-    die = None
+    # Die outline and shapes
     outline = None
-    centres = []
+    shapes = []
     for index in layout.layer_indexes():
-        shapes = top.begin_shapes_rec(index)
+        found = top.begin_shapes_rec(index)
         if layout.get_info(index).layer == BOUNDARY_LAYER:
-            outline = db.Region(shapes)
-            die = outline.bbox().to_dtype(layout.dbu)
+            outline = db.Region(found)
             continue
-        while not shapes.at_end():
-            box = shapes.shape().dbbox().transformed(shapes.dtrans())
-            if box.width() < SMALL_UM and box.height() < SMALL_UM:
-                centres.append(box.center())
-            shapes.next()
-    if die is None or die.empty():
+        while not found.at_end():
+            shapes.append(found.shape().bbox().transformed(found.trans()))
+            found.next()
+    if outline is None or outline.is_empty():
         fail(f"{path} has no die boundary on layer {BOUNDARY_LAYER}")
-
-    # Too few shapes to place
-    if len(centres) < FEWEST:
-        return None, f"{len(centres)} small shapes"
+    die = outline.bbox()
+    markers = read_markers(path.with_suffix(".lyrdb"), top.name, layout.dbu)
+    if not shapes:
+        return None, "no shapes besides the die boundary"
 
     # Grid of windows
-    columns = math.ceil(die.width() / WINDOW_UM)
-    rows = math.ceil(die.height() / WINDOW_UM)
-    pitch_x = die.width() / columns
-    pitch_y = die.height() / rows
-    counts = {}
-    reach = {}
-    for centre in centres:
-        x, y = centre.x, centre.y
-        column, row = int(x // pitch_x), int(y // pitch_y)
-        counts[(column, row)] = counts.get((column, row), 0) + 1
-        for near_column in (column - 1, column, column + 1):
-            if not near_column * pitch_x - HALO_UM <= x <= (near_column + 1) * pitch_x + HALO_UM:
-                continue
-            for near_row in (row - 1, row, row + 1):
-                if near_row * pitch_y - HALO_UM <= y <= (near_row + 1) * pitch_y + HALO_UM:
-                    reach[(near_column, near_row)] = reach.get((near_column, near_row), 0) + 1
+    columns = math.ceil(die.width() * layout.dbu / WINDOW_UM)
+    rows = math.ceil(die.height() * layout.dbu / WINDOW_UM)
+    reach = round(REACH_UM / layout.dbu)
+    by_shapes = holders(shapes, die, columns, rows, reach)
+    by_markers = holders(markers, die, columns, rows, reach)
 
-    # Share of shapes in reach of each window
-    shares = []
-    for (column, row), inside in reach.items():
-        if 0 <= column < columns and 0 <= row < rows:
-            area = db.DBox(column * pitch_x, row * pitch_y,
-                           (column + 1) * pitch_x, (row + 1) * pitch_y)
-            shares.append((inside / len(centres), column, row, area))
-    shares.sort(key=lambda share: share[0], reverse=True)
+    # Shapes place the file, and markers confirm it or break a tie. Markers
+    # that fit no window do not count against the shapes, because a marker
+    # can lie on the far part of a long shape.
+    if not by_shapes:
+        return None, f"no window's reach holds {1 - STRAY:.0%} of its {len(shapes)} shapes"
+    if len(by_shapes) == 1:
+        if len(by_markers) == 1 and by_markers != by_shapes:
+            return None, (f"its shapes give window {named(by_shapes)}, "
+                          f"its {len(markers)} markers {named(by_markers)}")
+        place = by_shapes[0]
+        evidence = "shapes, markers" if by_markers == by_shapes else "shapes"
+    else:
+        common = [window for window in by_shapes if window in by_markers]
+        if len(common) != 1:
+            return None, (f"its shapes fit {len(by_shapes)} windows ({named(by_shapes)}), "
+                          f"{len(common)} of them with its {len(markers)} markers")
+        place = common[0]
+        evidence = "markers"
 
-    # Best window by a clear lead
-    best = shares[0]
-    runner = shares[1][0] if len(shares) > 1 else 0.0
-    if best[0] >= LEAD and best[0] - runner < MARGIN:
-
-        # Shapes in a band along the edge of two windows belong to the one
-        # with no layout of its own, such as a window in the notch.
-        tied = [share for share in shares if best[0] - share[0] < MARGIN]
-        empty = [share for share in tied if counts.get(share[1:3], 0) == 0]
-        if len(empty) == 1:
-            best, runner = empty[0], 0.0
-    if best[0] < LEAD or best[0] - runner < MARGIN:
-        return None, f"{best[0]:.0%} of its small shapes in the best window, {runner:.0%} in the next"
-    column, row, area = best[1:]
-    inside_die = not (outline & db.Region(area.to_itype(layout.dbu))).is_empty()
-    return (column, row, area, inside_die, columns * rows), ""
+    # Window in um
+    column, row = place
+    area = db.Box(die.left + column * die.width() // columns,
+                  die.bottom + row * die.height() // rows,
+                  die.left + (column + 1) * die.width() // columns,
+                  die.bottom + (row + 1) * die.height() // rows)
+    inside_die = not (outline & db.Region(area)).is_empty()
+    return (column, row, area.to_dtype(layout.dbu), inside_die, columns * rows, evidence), ""
 
 
 # Windows of each folder
@@ -159,7 +224,7 @@ for name in arguments.folders:
         if place is None:
             missing.append(f"  {path.name:<14} not placed: {reason}")
             continue
-        column, row, area, inside_die, count = place
+        column, row, area, inside_die, count, evidence = place
         if count != total:
             fail(f"{path} gives a grid of {count} windows against {total} in the report")
         if not inside_die:
@@ -167,7 +232,7 @@ for name in arguments.folders:
         cells.setdefault((column, row), []).append(
             f"  {path.name:<14} column {column:2d}  row {row:2d}"
             f"  x {area.left:8.3f} {area.right:8.3f}  y {area.bottom:8.3f} {area.top:8.3f}"
-            f"{'' if inside_die else '  outside the die'}")
+            f"  {evidence:<15}{'' if inside_die else '  outside the die'}".rstrip())
 
     # One place claimed twice
     for cell, lines in list(cells.items()):
