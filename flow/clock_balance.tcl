@@ -20,15 +20,13 @@
 source $::env(CHEST_FLOW_DIR)/clock_nets.tcl
 
 # Settings
-# The specification bounds the spread of all dsp_clk register arrivals at
-# SS by 40 ps (window). A domain is edited only where its registers, its
-# lowest and its highest, reach out of the window centred on the target,
-# narrowed by the guard on each side for what routing the edited nets
-# moves. Run E17 balanced each domain's mean to within 6 ps of the target
-# instead: the spans inside the domains (up to 13.5 ps below a domain's
-# mean and 9.3 ps above on release 1.2) then set the spread, which ended at
-# 42.1 ps, and every domain off its mean by 6 ps was edited and rerouted.
-# Plans aim at 3 ps inside the narrowed window.
+# Each domain's mean must come within the tolerance of the target, and
+# plans aim at half of it. Run E17 had a tolerance of 6 ps and ended with a
+# spread of 42.1 ps. Run E18 edited a domain only where its lowest or
+# highest register reached out of a 32 ps window around the target: its
+# domain means then lay from 14.1 ps below the registers' mean to 18.1 ps
+# above it, and the late launches into early captures cost 9.6 ps of setup
+# at 833 ps and the spread ended at 47.9 ps.
 #
 # The target is the mean arrival of release 1.2's registers (reference,
 # SS and FF in ps, by scripts/clock_domains.tcl on release 1.2's final
@@ -40,9 +38,8 @@ source $::env(CHEST_FLOW_DIR)/clock_nets.tcl
 # out of every register-to-register check.
 array set ::clock_balance {
     clock      dsp_clk
-    window     40.0
-    guard      4.0
-    aim        3.0
+    tolerance  4.0
+    aim        2.0
     reference  {406.5 236.0}
     reach      50.0
     levels     2
@@ -412,23 +409,6 @@ proc balance_insert_chain {block database root chain count_name} {
     return $descriptions
 }
 
-# Mean that a domain should take: its own where its registers lie inside
-# the window of HALF around the target, else the nearest mean that puts
-# them inside with the aim to spare, or the window's centre for a domain
-# wider than the window. LOW and HIGH are its reach below and above its mean.
-proc balance_ideal {mean low high target half} {
-    set lowest  [expr {$target - $half + $low}]
-    set highest [expr {$target + $half - $high}]
-    if {$lowest > $highest} {
-        return [expr {($lowest + $highest) / 2.0}]
-    }
-    if {$mean >= $lowest && $mean <= $highest} {
-        return $mean
-    }
-    set margin [expr {min($::clock_balance(aim), ($highest - $lowest) / 2.0)}]
-    return [expr {min(max($mean, $lowest + $margin), $highest - $margin)}]
-}
-
 proc balance_clock_domains {} {
     set block    [ord::get_db_block]
     set database [ord::get_db]
@@ -529,10 +509,10 @@ proc balance_clock_domains {} {
         set target $mean_slow
         set ::clock_balance_target $target
     }
-    set half [expr {$::clock_balance(window) / 2.0 - $::clock_balance(guard)}]
-    puts [format "clock balance: round %d, %d registers, mean %.1f ps at SS and %.1f ps at FF, target %.1f ps, window %.1f ps, edits aim within %.1f ps of the target" \
-              $round [llength $all_slow] $mean_slow $mean_fast $target $::clock_balance(window) $half]
-    puts [format "clock balance: domains reach %.1f ps below their mean and %.1f ps above" $below_span $above_span]
+    puts [format "clock balance: round %d, %d registers, mean %.1f ps at SS and %.1f ps at FF, target %.1f ps, tolerance %.1f ps" \
+              $round [llength $all_slow] $mean_slow $mean_fast $target $::clock_balance(tolerance)]
+    puts [format "clock balance: domains reach %.1f ps below their mean and %.1f ps above, so the spread stays within %.1f ps at the tolerance" \
+              $below_span $above_span [expr {2 * $::clock_balance(tolerance) + $below_span + $above_span}]]
 
     # Nets of the tree above the gates
     set tree_nets {}
@@ -646,12 +626,8 @@ proc balance_clock_domains {} {
     dict for {domain entries} $domains {
         set depths [lsort -integer [lmap entry $entries {lindex $entry 2}]]
         set root [dict get $roots $domain]
-        set slow_sorted [lsort -real [lmap entry $entries {lindex $entry 0}]]
-        set slow_mean [balance_mean $slow_sorted]
         dict set state $domain [dict create \
             sinks  [llength $entries] \
-            low    [expr {$slow_mean - [lindex $slow_sorted 0]}] \
-            high   [expr {[lindex $slow_sorted end] - $slow_mean}] \
             depth  [list [lindex $depths 0] [lindex $depths end]] \
             mean   [dict create slow [balance_mean [lmap entry $entries {lindex $entry 0}]] \
                                 fast [balance_mean [lmap entry $entries {lindex $entry 1}]]] \
@@ -761,12 +737,11 @@ proc balance_clock_domains {} {
         }
     }
 
-    # Plans, furthest out of the window first
+    # Plans, largest error first
     set order {}
     dict for {domain values} $state {
         set mean_now [expr {[dict get $values mean slow] + [balance_event_sum $events [dict get $values path] slow]}]
-        set ideal [balance_ideal $mean_now [dict get $values low] [dict get $values high] $target $half]
-        lappend order [list [expr {abs($mean_now - $ideal)}] $domain]
+        lappend order [list [expr {abs($mean_now - $target)}] $domain]
     }
     set changes {}
     set load_changes {}
@@ -774,13 +749,12 @@ proc balance_clock_domains {} {
         set values [dict get $state $domain]
         set root [dict get $roots $domain]
         set mean_now [expr {[dict get $values mean slow] + [balance_event_sum $events [dict get $values path] slow]}]
-        set ideal [balance_ideal $mean_now [dict get $values low] [dict get $values high] $target $half]
-        set now [expr {$mean_now - $ideal}]
-        if {abs($now) < 0.5} {
+        set now [expr {$mean_now - $target}]
+        if {abs($now) <= $::clock_balance(tolerance)} {
             continue
         }
         if {$root eq "NULL"} {
-            puts [format "clock balance: %s %+.1f ps out of the window, without a root of its own, left as it is" $domain $now]
+            puts [format "clock balance: %s %+.1f ps from the target, without a root of its own, left as it is" $domain $now]
             continue
         }
         set root_capacitance [balance_pin_capacitance [[[$root getInst] getMaster] getName] [[$root getMTerm] getName]]
@@ -850,7 +824,7 @@ proc balance_clock_domains {} {
                 lassign [balance_probe $level_net $root [list [list [balance_net_capacitance $level_net] {} 0] \
                                                                  [list $load {} 1]]] reference alone
                 set runs [list [list $load {} 1]]
-                set error [expr {[dict get $values mean slow] - $ideal
+                set error [expr {[dict get $values mean slow] - $target
                                  + [dict get $driver_arrivals $net_name slow] + [balance_wire $wire_model slow $length]
                                  + [dict get $alone gate slow] - [dict get $root_arrival slow] - [dict get $base gate slow]}]
                 if {$error < -$::clock_balance(aim)} {
@@ -881,7 +855,7 @@ proc balance_clock_domains {} {
                     dict set shift $corner [expr {$own + [balance_event_sum $trial $above $corner]}]
                 }
                 lappend candidates [dict create level $level chain $chain direct $direct shift $shift \
-                    join $join error [expr {[dict get $values mean slow] + [dict get $shift slow] - $ideal}] \
+                    join $join error [expr {[dict get $values mean slow] + [dict get $shift slow] - $target}] \
                     edits [expr {$level + [llength $chain]}] net $net_name path $above leave $leave]
             }
         }
@@ -906,7 +880,7 @@ proc balance_clock_domains {} {
             }
         }
         if {$chosen eq "" || abs([dict get $chosen error]) >= abs($now)} {
-            puts [format "clock balance: %s %+.1f ps out of the window, and no edit brings it nearer (%d candidates)" \
+            puts [format "clock balance: %s %+.1f ps from the target, and no edit brings it nearer (%d candidates)" \
                       $domain $now [llength $candidates]]
             continue
         }
@@ -923,7 +897,7 @@ proc balance_clock_domains {} {
         dict set state $domain path [dict get $chosen path]
         dict set state $domain plan $chosen
         lappend changes $domain
-        puts [format "clock balance: %s %+.1f ps out of the window, plan %d up and buffers {%s}, %+.1f ps expected (%d candidates)" \
+        puts [format "clock balance: %s %+.1f ps from the target, plan %d up and buffers {%s}, %+.1f ps expected (%d candidates)" \
                   $domain $now [dict get $chosen level] [join [dict get $chosen chain] " "] \
                   [dict get $chosen error] [llength $candidates]]
     }
@@ -999,8 +973,7 @@ proc balance_clock_domains {} {
         }
         set slow_after [expr {[dict get $values mean slow] + [dict get $shift slow]}]
         set fast_after [expr {[dict get $values mean fast] + [dict get $shift fast]}]
-        if {$slow_after - [dict get $values low] < $target - $::clock_balance(window) / 2.0
-            || $slow_after + [dict get $values high] > $target + $::clock_balance(window) / 2.0} {
+        if {abs($slow_after - $target) > $::clock_balance(tolerance)} {
             incr outside
         }
         puts [format "%-48s %6d %7s %8.1f %8.1f %8.1f %8.1f  %s" $domain [dict get $values sinks] $depth_text \
@@ -1028,7 +1001,7 @@ proc balance_clock_domains {} {
     puts [format "clock balance: all registers at FF, mean %.1f > %.1f ps, spread %.1f > %.1f ps" \
               $mean_fast [balance_mean $after_fast] [expr {[lindex $before_fast end] - [lindex $before_fast 0]}] \
               [expr {[lindex $after_fast end] - [lindex $after_fast 0]}]]
-    puts "clock balance: [llength $changes] domains edited[expr {$trunk eq "" ? "" : " and the trunk delayed"}], $outside expected to reach out of the window"
+    puts "clock balance: [llength $changes] domains edited[expr {$trunk eq "" ? "" : " and the trunk delayed"}], $outside expected outside the tolerance"
     set ::clock_balance_edits   [llength $changes]
     set ::clock_balance_outside $outside
 }

@@ -160,8 +160,8 @@ source $::env(CHEST_FLOW_DIR)/eco_splice.tcl
 # estimates, so a path through one can come out short once it is routed
 # (run E6: a scan input 30.3 ps over the hold margin before the ECO read
 # -1.6 ps after it, once a slew buffer had taken the other loads off its
-# driver). A second round repairs what the first left, and a third what
-# the second's clock balance moved.
+# driver). A second round repairs what the first left, and a third, which
+# does not balance the clock, what the second's balance moved.
 set ::eco_rounds 3
 for {set ::eco_round 1} {$::eco_round <= $::eco_rounds} {incr ::eco_round} {
     source $::env(CHEST_FLOW_DIR)/eco_round.tcl

@@ -24,7 +24,12 @@ foreach instance [$block getInsts] {
 global_route -start_incremental
 
 # Clock tree balance
-source $::env(CHEST_FLOW_DIR)/clock_balance.tcl
+# Not in the last round, whose repairs then take what the balance moved:
+# run E18 balanced in its third and last round and ended with 25 setup
+# endpoints failing at 833 ps and hold at 6.0 ps at FF.
+if {$::eco_round < $::eco_rounds} {
+    source $::env(CHEST_FLOW_DIR)/clock_balance.tcl
+}
 
 # Repairs at both corners
 # Slew is repaired to 20% under the limits. The reroute that follows moves
