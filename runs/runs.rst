@@ -84,6 +84,10 @@ B5     8ff6791   power on E15, grades   n/a        n/a          n/a       n/a   
 C7     3e5ac63   ECO with balance, F9   n/a        n/a          n/a       n/a         0       n/a          c7_clock_balance.rst
 F11    20a6ce9   GDS, 1.3 flow, 833 ps  +23.9      0            n/a       0           0       12,984       e17_first_1g2_base.rst
 E17    3e5ac63   ECO on F11, balance    +1.5       0            +9.5      n/a         0       n/a          e17_first_1g2_base.rst
+F12    0ba7268   GDS, F11 again         +23.9      0            n/a       0           0       12,984       e18_trunk_and_window.rst
+E18    0ba7268   ECO on F12, trunk      -8.1       -75.8        +6.0      n/a         0       n/a          e18_trunk_and_window.rst
+S29    0ba7268   chest on E18, 889 ps   +47.9      0            +6.0      n/a         0       n/a          e18_trunk_and_window.rst
+S30    0ba7268   chest_1g2 on E18       -8.1       -75.8        +6.0      n/a         0       n/a          e18_trunk_and_window.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -145,3 +149,8 @@ The pictures ``runs/p10_place.png``, ``runs/r1_final.png``,
 with ``SPARES=1``, which draws the spare clusters in green and the revision
 ties in the second highlight colour. ``runs/f2_congestion.png`` is the flow's
 own congestion map of F2.
+
+F12 ran the flow inputs of F11 again on a new machine, and its global
+route and final report equal F11's. E18's slack is that of sign-off runs
+S30 (833 ps, setup) and S29 (889 ps, hold), which ran on E18 with ``-D
+results=`` and are not a sign-off of it.
