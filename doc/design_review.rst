@@ -558,11 +558,15 @@ the fix taken into the plan and the test or run that covers each.
        equalizer's hold.
      - high
      - The mean insertion delay stays within 10 ps of 1.2's at each
-       corner, and the balance on the routed database aims every gating
-       domain at the registers' mean before it.
-     - the final database's ``scripts/clock_domains.tcl`` and the hand-off
-       Liberty's clock figures
-     - see the release 1.3 record
+       corner. The balance on the routed database puts a buffer into the
+       common trunk for what the tree lost, and aims every gating domain at
+       1.2's mean.
+     - runs E18 and E19 (``scripts/clock_domains.tcl`` on their
+       databases), and the hand-off Liberty's clock figures of the final
+       database
+     - E18: 411.3 ps at SS and 237.3 ps at FF against 406.5 and 236.0 ps;
+       E19 after its second round: 402.7 and 232.6 ps. The hand-off
+       Liberty of 1.3 was not written
    * - G4
      - The metal-only ECO test's patch holds 1.2's release value as context
        and in its expected reads, so it no longer applies once the field

@@ -1374,19 +1374,27 @@ set by the rotator's output registers, rose to 36.2 ps against the limit
 of 44.45 ps (27.3 ps).
 
 Since release 1.3 the ECO stage therefore balances the gating domains on the
-routed database (``flow/clock_balance.tcl``, in its first round). It measures
-each domain's mean register arrival on the extracted parasitics at SS and
-FF and, for a domain more than 6 ps from the registers' mean, hangs its gate
-up to two levels higher on the tree and adds up to two buffers beside it,
-with delays measured on the routed tree and on probe cells before any edit.
-The round's legalisation, scratch routing and extraction then take the
-edited nets. A tolerance of 6 ps each way, with the widest span measured
-inside a domain (22.8 ps in the interpolator), bounds the register spread at
-34.8 ps against the target of 40 ps. On release 1.2's routed database the
-spread of all ``dsp_clk`` register arrivals at SS fell from 73.5 to 30.3 ps,
-the port-register skew from 37.7 to 11.3 ps, and the registers' mean moved
-by 0.4 ps (run C7). The step does not shorten the gates' own trees, which
-set the tree's depth of 9 to 14 cells (run A2).
+routed database (``flow/clock_balance.tcl``, in every round but the last).
+It measures each domain's mean register arrival on the extracted parasitics
+at SS and FF. Where the registers' mean lies below release 1.2's (406.5 ps
+at SS and 236.0 ps at FF, run E15) by more than 2 ps, a buffer chain goes
+into the common trunk, above the point where any two registers' clock
+paths part, so that common path pessimism removal cancels its derate. A
+domain whose mean then lies more than 4 ps from 1.2's mean has its gate
+hung up to two levels higher on the tree, with up to two buffers beside
+it. Every delay is measured on the routed tree and on probe cells before
+any edit. The round's legalisation, scratch routing and extraction then
+take the edited nets, and the last round repairs what the balance moved.
+On release 1.2's routed database a first version of the step, without the
+trunk chain and with a tolerance of 6 ps, took the spread of all
+``dsp_clk`` register arrivals at SS from 73.5 to 30.3 ps and the
+port-register skew from 37.7 to 11.3 ps (run C7). On the 1.3 base (run
+E19, after its second round) the trunk chain added 16 ps, the mean lies
+3.8 ps below 1.2's at SS and 3.4 ps below at FF, and the spread of
+41.5 ps is set inside one gate's own tree: the first branches below the
+``u_dmrs_buffer`` gate arrive 30 ps apart. The step does not shorten or
+balance the gates' own trees, which set the tree's depth of 9 to 14 cells
+(run A2).
 
 The tree builder hangs every register on the nearest leaf of its gate's
 tree, however far that leaf lies. Each held kernel word has 72 word

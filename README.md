@@ -19,14 +19,20 @@ database with the 1.125 GHz grade, is in progress and not signed off;
 release 1.2 stays the signed-off release. Each grade has its own sign-off
 configuration (`signoff/chest.toml` at 889 ps, `signoff/chest_1g2.toml` at
 833 ps), the flow implements 833 ps, and the ECO stage balances the clock
-tree's gating domains on the routed database. The first 1.3 database (runs
-F11 and E17, `runs/e17_first_1g2_base.rst`) keeps +1.5 ps of setup at SS at
-833 ps and +57.5 ps at 889 ps by the project's own timing script, but it
-was not signed off, and it misses three targets: the register clock spread
-at SS is 42.1 ps against 40, the mean insertion delay lies 13.8 ps below
-1.2's against 10, and hold at FF is +9.5 ps against the 12 ps that a
-metal-only change asks. The budget that set the 1.3 changes is recorded in
-`runs/a1_budget_833.rst`.
+tree's gating domains on the routed database, with a buffer in the common
+trunk that takes the registers' mean arrival back to 1.2's. Three ECO
+attempts ran on the same flow result (F11, and F12 equal to it). E17
+(`runs/e17_first_1g2_base.rst`) kept +1.5 ps of setup at SS at 833 ps but
+left the mean 13.8 ps below 1.2's. E18 (`runs/e18_trunk_and_window.rst`)
+brought the mean within 4.8 ps and was signed off at 889 ps but for the
+recorded figures (S29), but missed setup at 833 ps by 8.1 ps (S30). E19
+(`runs/e19_mean_balance.rst`), measured after its second round by the
+project's own scripts, keeps +0.7 ps of setup at 833 ps, the mean 3.8 ps
+below 1.2's at SS, and hold at +10.4 ps at FF against the 12 ps that a
+metal-only change asks; the spread of register clock arrivals at SS is
+41.5 ps against 40, set inside the `u_dmrs_buffer` gate's own tree. E19
+was not finished or signed off. The budget that set the 1.3 changes is
+recorded in `runs/a1_budget_833.rst`.
 
 Release 1.2 is commit 2798981 and is the signed-off release
 (`runs/s22_release_1_2.rst`). It makes the block ready for metal-only ECOs
