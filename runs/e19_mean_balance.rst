@@ -9,7 +9,7 @@ the gating domains are balanced by their mean to within 4 ps of release
 balancing. The figures below are the project's own scripts
 (``scripts/timing_classes.tcl`` at 833 ps, ``scripts/clock_domains.tcl``)
 on the database and SPEF that the second round wrote, copied before the
-third round started::
+third round started, and on those of the third round::
 
     clock balance: trunk at dsp_clk_trunk_2, buffers {BUFx6f_ASAP7_75t_L}, +16.0 ps at SS and +9.2 ps at FF expected
     clock balance: all registers at SS, mean 392.9 > 409.0 ps, spread 57.5 > 36.4 ps
@@ -19,12 +19,15 @@ third round started::
     clock balance: all registers at SS, mean 412.2 > 405.7 ps, spread 45.7 > 41.0 ps
     eco after round 2: failing setup endpoints (slow) 3
     eco after round 2: hold endpoints (fast) under 12 ps 7
+    eco after round 3: failing setup endpoints (slow) 198
+    eco after round 3: hold endpoints (fast) under 12 ps 0
 
 ===========================================  ==============  ===============  ================  ======================
 Figure                                       E15 (1.2)       E18              E19, round 2      Target
 ===========================================  ==============  ===============  ================  ======================
 Setup at SS, 833 ps                          -43.3 ps        -8.1 ps          +0.7 ps           >= 0
 Hold at FF                                   +11.6 ps        +6.0 ps          +10.4 ps          >= 12 (ECO margin)
+Hold at FF after round 3                     n/a             n/a              +15.0 ps          >= 12 (ECO margin)
 Register arrivals at SS, mean                406.5 ps        411.3 ps         402.7 ps          within 10 ps of 1.2's
 Register arrivals at FF, mean                236.0 ps        237.3 ps         232.6 ps          within 10 ps of 1.2's
 Register arrivals at SS, spread              74.0 ps         47.9 ps          41.5 ps           <= 40
@@ -47,5 +50,11 @@ the stage counted after round 2 are not among the paths of
 sign-off does and finds the worst ``dsp_clk`` path at +0.7 ps. Which paths
 they are was not read.
 
-The third round, the stage's final report, the GDS and the sign-off runs
-of E19 did not finish in this session.
+After the third round, which repaired without balancing, the worst
+``dsp_clk`` setup path keeps +0.7 ps at 833 ps and hold at FF is +15.0 ps,
+and the register arrivals are those of round 2 (mean 402.7 ps, spread
+41.5 ps). The stage counted 198 failing setup endpoints in its own view, in
+which ``scan_en`` is free; the project's script, with ``scan_en`` held,
+finds none. E19's final report, GDS and sign-off runs did not finish in
+this session, and its power, the metal-only ECO test on it and its DRC
+windows were not run.

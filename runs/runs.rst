@@ -88,7 +88,7 @@ F12    0ba7268   GDS, F11 again         +23.9      0            n/a       0     
 E18    0ba7268   ECO on F12, trunk      -8.1       -75.8        +6.0      n/a         0       n/a          e18_trunk_and_window.rst
 S29    0ba7268   chest on E18, 889 ps   +47.9      0            +6.0      n/a         0       n/a          e18_trunk_and_window.rst
 S30    0ba7268   chest_1g2 on E18       -8.1       -75.8        +6.0      n/a         0       n/a          e18_trunk_and_window.rst
-E19    fb180fb   ECO on F12, round 2    +0.7       0            +10.4     n/a         0       n/a          e19_mean_balance.rst
+E19    fb180fb   ECO on F12, 3 rounds   +0.7       0            +15.0     n/a         0       n/a          e19_mean_balance.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -155,5 +155,4 @@ F12 ran the flow inputs of F11 again on a new machine, and its global
 route and final report equal F11's. E18's slack is that of sign-off runs
 S30 (833 ps, setup) and S29 (889 ps, hold), which ran on E18 with ``-D
 results=`` and are not a sign-off of it. E19's figures are ``scripts/timing_classes.tcl``'s at 833 ps on the
-database of its second round; its third round did not finish in the
-session.
+database of its third round, which was not signed off.

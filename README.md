@@ -24,14 +24,14 @@ trunk that takes the registers' mean arrival back to 1.2's. Three ECO
 attempts ran on the same flow result (F11, and F12 equal to it). E17
 (`runs/e17_first_1g2_base.rst`) kept +1.5 ps of setup at SS at 833 ps but
 left the mean 13.8 ps below 1.2's. E18 (`runs/e18_trunk_and_window.rst`)
-brought the mean within 4.8 ps and was signed off at 889 ps but for the
-recorded figures (S29), but missed setup at 833 ps by 8.1 ps (S30). E19
-(`runs/e19_mean_balance.rst`), measured after its second round by the
-project's own scripts, keeps +0.7 ps of setup at 833 ps, the mean 3.8 ps
-below 1.2's at SS, and hold at +10.4 ps at FF against the 12 ps that a
-metal-only change asks; the spread of register clock arrivals at SS is
+brought the mean within 4.8 ps and passed every check of `chest` at 889 ps
+but `record` (S29), but missed setup at 833 ps by 8.1 ps (S30). E19
+(`runs/e19_mean_balance.rst`), measured after its third round by the
+project's own scripts, keeps +0.7 ps of setup at 833 ps (it was not timed
+at 889 ps), hold at +15.0 ps at FF, and the mean 3.8 ps below 1.2's at SS
+and 3.4 ps below at FF; the spread of register clock arrivals at SS is
 41.5 ps against 40, set inside the `u_dmrs_buffer` gate's own tree. E19
-was not finished or signed off. The budget that set the 1.3 changes is
+was not signed off. The budget that set the 1.3 changes is
 recorded in `runs/a1_budget_833.rst`.
 
 Release 1.2 is commit 2798981 and is the signed-off release
