@@ -376,6 +376,10 @@ module apb_regs
   status_word_t status_held;
   logic         status_request;
 
+  logic         status_done;
+  logic         error_cleared;
+  logic         update_cleared;
+
   // Event counts
   always_ff @(posedge dsp_clk) begin
     if (dsp_rst) begin
@@ -387,6 +391,24 @@ module apb_regs
     end
   end
 
+  // Counts cleared by a dsp reset while not 0
+  // Each flag is set by a dsp reset that clears a count that is not 0, and
+  // cleared only by power-on or when a word that carries the change has been
+  // taken by the apb side, so that a word cut by a further reset does not
+  // lose it.
+  always_ff @(posedge dsp_clk) begin
+    if (power_on_rst) begin
+      error_cleared  <= 1'b0;
+      update_cleared <= 1'b0;
+    end else if (dsp_rst) begin
+      error_cleared  <= error_cleared  | (error_count  != 8'd0);
+      update_cleared <= update_cleared | (update_count != 8'd0);
+    end else if (status_done) begin
+      error_cleared  <= error_cleared  & !status_held.error_changed;
+      update_cleared <= update_cleared & !status_held.update_changed;
+    end
+  end
+
   // Word with its changes against the last word sent
   always_comb begin
     status_data.enabled        = cfg.enable;
@@ -395,8 +417,8 @@ module apb_regs
     status_data.update_count   = update_count;
     status_data.freq_step      = freq_step;
     status_data.time_drift     = time_drift;
-    status_data.error_changed  = (error_count != status_held.error_count);
-    status_data.update_changed = (update_count != status_held.update_count);
+    status_data.error_changed  = error_cleared | (error_count != status_held.error_count);
+    status_data.update_changed = update_cleared | (update_count != status_held.update_count);
   end
 
   // A new word is sent as soon as the previous one has completed
@@ -414,7 +436,7 @@ module apb_regs
     .source_ready            (),
     .source_busy             (),
     .source_acknowledged     (),
-    .source_done             (),
+    .source_done             (status_done),
     .destination_clk         (apb_clk),
     .destination_rst         (apb_rst),
     .destination_acknowledge (1'b1),
