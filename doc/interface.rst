@@ -49,6 +49,14 @@ Name                    Dir  Width  Clock        Description                    
 the latency L = 2 × ``NUM_TAPS`` + 12, 24 cycles at 6 taps (Cornwallite-CHEST
 Specification, section 3).
 
+``dsp_clk`` may be stopped between bursts and ``apb_clk`` at any time, outside a
+reset of either domain, since the wait after a reset assumes that the other
+clock runs (Cornwallite-CHEST Specification, section 8.3). The other domain runs
+on, and a crossing in progress completes when the clock returns. A KERNEL_CMD
+write sent to the ``dsp_clk`` side waits with ``apb_pready`` low while
+``dsp_clk`` is stopped, so software keeps ``dsp_clk`` running for kernel
+accesses.
+
 ===================
 2 Resource elements
 ===================
@@ -95,8 +103,8 @@ Bits      Field      Content
 [19:0]    TUSER      the input beat's TUSER
 [20]      INVALID    the estimate is not usable
 [21]      ERROR      the beat lies in or after a protocol error
-[22]      DMRS       the beat's symbol is a DMRS symbol
-[23]      TRS        the beat's symbol is a TRS symbol
+[22]      DMRS       the beat's symbol field marks a DMRS symbol
+[23]      TRS        the beat's symbol field marks a TRS symbol
 ========  =========  ==================================================
 
 ``m_axis_est_tdata`` is zero when INVALID is set, while ``m_axis_est_tuser``
@@ -282,11 +290,15 @@ Bits       Field            Access  Reset   Description
 =========  ===============  ======  ======  ==============================================================
 
 The ``dsp_clk`` side sends a new status word as soon as the previous transfer
-has completed, and a transfer takes a few ``apb_clk`` cycles. The copy fields,
-FREQ_STEP and TIME_DRIFT read 0 after an ``apb_clk`` reset until the first word
-has arrived, and they keep the last word's values during a ``dsp_clk`` reset. A
-``dsp_clk`` reset shorter than two ``apb_clk`` cycles may not show in
-DSP_RESET. ERROR_COUNT and UPDATE_COUNT are cleared by a ``dsp_clk`` reset.
+has completed. It counts an error within 3 ``dsp_clk`` cycles of its damage
+event or outside beat and an update one cycle after its filters are final
+(Cornwallite-CHEST Specification, section 5.4), and a count change reaches the
+copy fields within 13 ``apb_clk`` cycles while both clocks run and no reset
+intervenes. The copy fields, FREQ_STEP and TIME_DRIFT read 0 after an
+``apb_clk`` reset until the first word has arrived, and they keep the last
+word's values during a ``dsp_clk`` reset. A ``dsp_clk`` reset shorter than two
+``apb_clk`` cycles may not show in DSP_RESET. ERROR_COUNT and UPDATE_COUNT are
+cleared by a ``dsp_clk`` reset.
 
 4.12 IRQ_STATUS (0x044)
 -----------------------
@@ -345,10 +357,10 @@ on the base layers of that release.
 Bits       Field     Access  Reset   Description
 =========  ========  ======  ======  ==========================================================
 [3:0]      METAL     RO      0       metal revision, 0 on the base layers
-[15:8]     RELEASE   RO      0x12    all-layer release, major in [15:12] and minor in [11:8]
+[15:8]     RELEASE   RO      0x13    all-layer release, major in [15:12] and minor in [11:8]
 =========  ========  ======  ======  ==========================================================
 
-Release 1.2 on its base layers reads 0x00001200. Each METAL bit is driven by a
+Release 1.3 on its base layers reads 0x00001300. Each METAL bit is driven by a
 tie cell, so its value is set by the metal layers alone and holds through
 every reset. A metal-only revision changes METAL and leaves RELEASE as it is.
 
@@ -606,6 +618,10 @@ The outcome of a kernel access in each state of the stream is given below.
      - PSLVERR in the first access cycle. KERNEL_BUSY is 0 after each
        completed access and can read 1 only for a few cycles after an
        ``apb_clk`` reset that met an access.
+   * - Access sent to the ``dsp_clk`` side while ``dsp_clk`` is stopped
+     - Waits with ``apb_pready`` low until ``dsp_clk`` returns, and then ends
+       as in the rows above. Software therefore keeps ``dsp_clk`` running for
+       kernel accesses.
 
 10.2 Configuration and apply
 ----------------------------
@@ -659,8 +675,9 @@ The outcome of each reset during each crossing transfer is given below.
        STATUS.ENABLED shows the result once a status word arrives.
    * - ``dsp_clk`` reset while an apply is pending
      - The request stays high, and the ``dsp_clk`` side takes the apply once it
-       is idle after the reset. An apply taken before the reset and taken again
-       has the same effect.
+       is idle after the reset. An apply taken before the reset may be taken
+       again, which applies the same configuration and again empties the DMRS
+       buffer and drops the stored TRS symbol.
    * - ``dsp_clk`` reset during a status transfer
      - The ``dsp_clk`` side holds its request low and its word unchanged for 48
        cycles and until the acknowledge is low. The ``apb_clk`` side keeps the

@@ -615,7 +615,9 @@ and whose first beat is accepted at least 64 cycles after the producing
 symbol's last beat. Normally this is symbol l + 2. The rule does not depend on
 gap lengths beyond the 64 cycles, so the model matches it exactly. A pending
 commit survives idle time and applies and is discarded only by a ``dsp_clk``
-reset.
+reset. Updates commit in the order produced, each with its own filter values at
+its own due start, so an update produced while another is pending commits after
+it.
 
 The commit reads the filter values one cycle after the symbol start has reached
 S4, which is at least 68 cycles after the producing symbol's last beat. The
@@ -817,7 +819,9 @@ undamaged.
 ---------
 
 Every estimate beat carries the flags below, where t_k is the cycle in which
-beat k was accepted and p_max is the last pilot of its window (section 2.6).
+beat k was accepted, p_max is the last pilot of its window (section 2.6) and l
+is the beat's own symbol field, also for a beat outside a symbol or whose field
+differs from its symbol's first beat.
 
 =========  ======================================================================
 Flag       Set when
@@ -913,24 +917,28 @@ corrupted or duplicated effect. A responder serves a request that is high when
 it leaves reset, except on the kernel channel (Cornwallite-CHEST Interface,
 section 7). After its own reset a requester keeps its request low and its data
 unchanged for at least four cycles of the other clock, and until the
-acknowledge is low, before it starts a transfer. Four ``apb_clk`` cycles are
-40 ns or 45 ``dsp_clk`` cycles, so the ``dsp_clk`` side waits 48 cycles.
-Four ``dsp_clk`` cycles are shorter than one ``apb_clk`` cycle, so the
-``apb_clk`` side waits 2 cycles. A short reset of one side therefore cannot
-raise a request with new data while the other side still captures the previous
-transfer.
+acknowledge is low, before it starts a transfer. Four ``apb_clk`` cycles are 45
+``dsp_clk`` cycles at 889 ps and 48.02 at 833 ps. The ``dsp_clk`` side waits 48
+cycles after its reset ends and loads its next word at the 49th edge, 40.8 ns
+later at 833 ps. Four ``dsp_clk`` cycles are shorter than one ``apb_clk``
+cycle, so the ``apb_clk`` side waits 2 cycles. A short reset of one side
+therefore cannot raise a request with new data while the other side still
+captures the previous transfer.
 
 8.4 Apply
 ---------
 
 The ``dsp_clk`` side takes the held configuration only when it is idle, which
-is when no beat has been accepted in the last 64 cycles. The idle counter is
-cleared by a ``dsp_clk`` reset, so the block is not idle until 64 cycles after
-the reset ends. 64 cycles exceed L, so no beat is in flight when the
-configuration changes. By then a loop update in progress has read the
-configuration fields it uses, and its filters are final no later than the cycle
-in which the new configuration takes effect (section 5.4). Software applies
-between slots.
+is when no beat has been accepted in the last 64 cycles. It is idle from the
+64th rising edge after the one that accepted the last beat. An apply whose
+request has crossed is taken at the next edge, a beat accepted at that edge is
+processed under the new configuration, and ``s_axis_re_tready`` follows the new
+ENABLE one edge later. The idle counter is cleared by a ``dsp_clk`` reset, so
+the block is not idle until 64 cycles after the reset ends. 64 cycles exceed L,
+so no beat is in flight when the configuration changes. By then a loop update
+in progress has read the configuration fields it uses, and its filters are
+final no later than the cycle in which the new configuration takes effect
+(section 5.4). Software applies between slots.
 
 The effect of an apply on the ``dsp_clk`` state is given below. A new
 configuration may change N_RB or a comb offset, so the stored pilots no longer
