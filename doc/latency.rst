@@ -99,9 +99,9 @@ Testbench run        Subcarriers  Beats   Latency (cycles)  Result
 ``apply_pending``    288          2,016   24 to 24          pass
 ``protocol_errors``  72           1,149   24 to 24          pass
 ``small_symbol``     72           576     24 to 24          pass
-``kernel_rewrite``   72           1,594   24 to 24          pass
+``kernel_rewrite``   72           2,222   24 to 24          pass
 ``kernel_access``                 0       not measured      pass
-All runs             72 to 1,272  43,650  24 to 24          pass
+All runs             72 to 1,272  44,278  24 to 24          pass
 ===================  ===========  ======  ================  ======
 
 The runs cover DMRS, TRS and data symbols in slots 0 to 7 and 17, with both
@@ -110,6 +110,10 @@ the estimator disabled and accepts no beat. ``kernel_rewrite`` rewrites
 kernel words and changes DELAY_CLASS between enabled periods. S15 also passed
 the same runs on the synthesized netlist and on the final netlist of E9, each
 from four start states.
+
+The row of ``kernel_rewrite``, whose second part resets ``dsp_clk`` alone
+just after each count has changed, comes from a bench check on the RTL of
+commit 7023f0c outside the recorded sign-off runs, and the totals include it.
 
 Release 1.2 adds the REVISION register and spare cells, and no stage of the
 estimate path changed. Sign-off run S24, of the release run of commit

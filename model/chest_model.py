@@ -11,6 +11,8 @@ NUM_TAPS       = 6
 IDLE_CYCLES    = 64
 UPDATE_DELAY   = 64
 READY_RELEASE  = 4
+ERROR_LAG      = 3
+UPDATE_LAG     = 66
 APPLY_MARGIN   = 1000
 APPLY_LEAD     = 400
 HOLD_LIMIT     = 1000
@@ -22,6 +24,10 @@ DMRS = "dmrs"
 TRS  = "trs"
 DATA = "data"
 NONE = "none"
+
+# IRQ_STATUS bits of the two counts
+IRQ_PROTOCOL_ERROR = 0x1
+IRQ_LOOP_UPDATE    = 0x2
 
 
 def latency(num_taps):
@@ -359,6 +365,7 @@ class Line:
     last:  int = 0
     reset: int = 0
     event: int = 0
+    report: bool = False
     apply: Optional[Config] = None
     kernel: Optional[dict] = None
 
@@ -371,6 +378,7 @@ class Status:
     time_filter:  int
     error_count:  int
     update_count: int
+    interrupts:   int = dataclasses.field(default=0, compare=False)
 
 
 @dataclasses.dataclass
@@ -482,6 +490,14 @@ class ChestModel:
         self.apply_with_beat = False
         self.beats = []
         self.updates = []
+
+        # Counts cleared by a dsp_clk reset while not 0, and the counts of the
+        # last reported status word
+        self.error_cleared = False
+        self.update_cleared = False
+        self.reported_counts = (0, 0)
+        self.error_cycle = None
+        self.update_cycle = None
         self._clear_dsp_state()
 
     # dsp_clk reset and power-on state
@@ -502,9 +518,26 @@ class ChestModel:
         self.error_count = 0
         self.update_count = 0
 
+    # Interrupt bits that the status words set from the last report up to this
+    # cycle
     def status(self):
+        error_count = self.error_count & 0xFF
+        update_count = self.update_count & 0xFF
+        interrupts = 0
+        if self.error_cleared or error_count != self.reported_counts[0]:
+            interrupts |= IRQ_PROTOCOL_ERROR
+        if self.update_cleared or update_count != self.reported_counts[1]:
+            interrupts |= IRQ_LOOP_UPDATE
         return Status(self.freq_step, self.time_drift, self.freq_filter, self.time_filter,
-                      self.error_count & 0xFF, self.update_count & 0xFF)
+                      error_count, update_count, interrupts)
+
+    # A report line stands for a settled status word taken by the apb side
+    # and its interrupt bits cleared
+    def _report(self):
+        status = self.status()
+        self.reported_counts = (status.error_count, status.update_count)
+        self.error_cleared = False
+        self.update_cleared = False
 
     # Stimulus
     def run(self, lines):
@@ -544,6 +577,8 @@ class ChestModel:
 
             if not line.valid or ready:
                 status_by_line.append(self.status())
+                if line.report:
+                    self._report()
                 index += 1
                 fresh = True
             else:
@@ -600,6 +635,19 @@ class ChestModel:
         self.trs_store = TrsStore()
 
     def _reset(self):
+
+        # Each count advances some cycles after its event, so a reset that
+        # close to the event may come before the count does
+        if self.error_cycle is not None and self.cycle - self.error_cycle <= ERROR_LAG:
+            raise ModelError(f"cycle {self.cycle}: reset within {ERROR_LAG} cycles of an error event")
+        if self.update_cycle is not None and self.cycle - self.update_cycle <= UPDATE_LAG:
+            raise ModelError(f"cycle {self.cycle}: reset within {UPDATE_LAG} cycles of a loop update")
+
+        # A count cleared while not 0 is reported by the next word
+        status = self.status()
+        self.error_cleared |= status.error_count != 0
+        self.update_cleared |= status.update_count != 0
+
         for beat in reversed(self.beats):
             if beat.cycle < self.cycle - (self.latency - 1):
                 break
@@ -619,6 +667,7 @@ class ChestModel:
         record.damaged = True
         record.damage_cycles.append(self.cycle)
         self.error_count += 1
+        self.error_cycle = self.cycle
         if record.kind == TRS:
             self.trs_store.valid = False
 
@@ -645,6 +694,7 @@ class ChestModel:
         if record is None:
             if not self.previous_outside:
                 self.error_count += 1
+                self.error_cycle = self.cycle
             self.previous_outside = True
             self.beats.append(Beat(self.cycle, line.data, line.user, line.last, self.config,
                                    None, subcarrier, True, kernel=self.kernel_memory))
@@ -780,6 +830,7 @@ class ChestModel:
             commit = Commit(record.index, self.cycle, self.freq_filter, self.time_filter)
             self.pending_commits.append(commit)
             self.update_count += 1
+            self.update_cycle = self.cycle
             self.updates.append(Update(self.cycle, record.slot, record.symbol, freq_angle, time_angle,
                                        freq_measure, time_measure, self.freq_filter,
                                        self.time_filter))

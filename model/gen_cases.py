@@ -47,6 +47,10 @@ POLL_APB_CYCLES  = 150
 OP_APB_CYCLES    = 4
 EVENT_MARGIN     = 100
 
+# Depth of the testbench's stimulus and expectation memories, whose last used
+# entry is the end line
+BENCH_DEPTH = 40000
+
 # Loop state that an event reads must hold this many lines before the event,
 # for the status crossing, and after it, for the APB reads
 SETTLE_BEFORE = 250
@@ -70,6 +74,26 @@ ABORT_RESET_DELAY  = 28
 ABORT_RESET_LINES  = 12000
 REFUSE_RESET_DELAY = 8
 REFUSE_RESET_LINES = 2
+
+# dsp_clk resets of kernel_rewrite's second part. ERROR_RESETS gives, for each
+# beat outside a symbol, the idle lines before it, the lines from it to the
+# reset and the reset's length. UPDATE_RESETS gives the lines from the last
+# beat of a TRS pair to the reset and the reset's length. PAIR_RESETS gives
+# idle lines, a length, the lines between and a second length: the second
+# reset starts while the first word after the first reset is loaded and not
+# yet taken. The idle lines put each change at a phase of the status crossing
+# where a status word that only compared the counts would lose it, found with
+# the bench.
+ERROR_RESETS  = ((0, 6, 1), (0, 40, 10), (61, 60, 4))
+UPDATE_RESETS = ((70, 2), (100, 5))
+INSIDE_RESET  = 3
+INSIDE_BEATS  = 30
+PAIR_RESETS   = (2, 6, 55, 1)
+
+# Idle lines before each read of the counts. The dsp_clk side sends no status
+# word for 48 cycles after its reset, and a count then reaches the status copy
+# within 130 ns, which is at most 205 lines at either speed grade.
+REPORT_WAIT = 500
 
 # Idle lines after a paired TRS symbol, so that the next start falls after
 # its correlation sums are taken but within 64 cycles of its last beat
@@ -342,6 +366,7 @@ class Case:
         self.pending_event = False
         self.pending_apply = None
         self.pending_kernel = None
+        self.pending_report = False
         self.truth = {}
 
     def add(self, line):
@@ -350,9 +375,11 @@ class Case:
             self.events[-1].line = len(self.lines)
             line.apply = self.pending_apply
             line.kernel = self.pending_kernel
+            line.report = self.pending_report
             self.pending_event = False
             self.pending_apply = None
             self.pending_kernel = None
+            self.pending_report = False
         self.lines.append(line)
 
     def emit(self, lines):
@@ -367,13 +394,15 @@ class Case:
         for _ in range(count):
             self.add(model.Line(reset=1))
 
-    def event(self, ops, apply=None, kernel=None):
+    # A report event reads and clears both count interrupts
+    def event(self, ops, apply=None, kernel=None, report=False):
         if len(self.events) == 15:
             raise ValueError(f"{self.name}: more than 15 event lists")
         self.events.append(EventList(-1, list(ops) + [end()]))
         self.pending_event = True
         self.pending_apply = apply
         self.pending_kernel = kernel
+        self.pending_report = report
 
     def symbol_lines(self, slot, symbol):
         config = self.stream_config
@@ -942,7 +971,88 @@ def case_kernel_rewrite(num_taps):
         read(model.REG_STATUS, STATUS_ENABLED | STATUS_IDLE, mask=STATUS_ENABLED | STATUS_IDLE),
     ])
     case.idle(SETTLE_AFTER)
+
+    # Counts cleared by lone dsp_clk resets
+    count_resets(case)
     return case
+
+
+# STATUS and the count interrupts, which the model gives for the words since
+# the last report, then both interrupts cleared
+def report_counts(first):
+    ops = []
+    if first:
+        ops += [write(model.REG_IRQ_ENABLE, IRQ_PROTOCOL | IRQ_LOOP), wait(IRQ_SETTLE)]
+    ops += [
+        read(model.REG_STATUS,
+             lambda status: (status.update_count << 16 | status.error_count << 8
+                             | STATUS_ENABLED | STATUS_IDLE),
+             mask=0x00FFFF00 | STATUS_LOCAL),
+        read(model.REG_IRQ_STATUS, lambda status: status.interrupts, mask=IRQ_ALL),
+        irq(lambda status: int(status.interrupts != 0)),
+        write(model.REG_IRQ_STATUS, IRQ_PROTOCOL | IRQ_LOOP),
+        wait(IRQ_SETTLE),
+        irq(0),
+        read(model.REG_IRQ_STATUS, 0, mask=IRQ_ALL),
+    ]
+    return ops
+
+
+def report_after_wait(case, first=False):
+    case.idle(REPORT_WAIT)
+    case.event(report_counts(first), report=True)
+    case.idle(SETTLE_AFTER)
+
+
+# Each count changes shortly before a dsp_clk reset, mostly before a status
+# word has carried the change, so that only the reset can report it
+def count_resets(case):
+    (first_distance, first_length), (second_distance, second_length) = UPDATE_RESETS
+    slot = 5
+
+    # Loop update, whose reset also clears the error count of the streams
+    case.symbols(slot, (4, 8))
+    case.idle(first_distance - 1)
+    case.reset(first_length)
+    report_after_wait(case, first=True)
+
+    # One beat outside a symbol, then the reset with no beat after it
+    for lead, distance, length in ERROR_RESETS:
+        slot += 1
+        case.idle(lead)
+        case.add(case.symbol_lines(slot, 6)[3])
+        case.idle(distance - 1)
+        case.reset(length)
+        report_after_wait(case)
+
+    # Loop update again, then one beat outside a symbol after the reset, so
+    # that ERROR_COUNT is 1 and reported
+    slot += 1
+    case.symbols(slot, (4, 8))
+    case.idle(second_distance - 1)
+    case.reset(second_length)
+    case.add(case.symbol_lines(slot, 6)[3])
+    report_after_wait(case)
+
+    # Reset inside a symbol. Its other beats are outside a symbol, so the
+    # count is 1 again before the first word after the reset. Symbols 9 and
+    # 10 commit the update of the TRS pair, which brings UPDATE_COUNT to 1.
+    slot += 1
+    lines = case.symbol_lines(slot, 6)
+    case.emit(lines[:INSIDE_BEATS])
+    case.reset(INSIDE_RESET)
+    case.emit(lines[INSIDE_BEATS:])
+    case.symbols(slot + 1, (4, 8, 9, 10))
+    report_after_wait(case)
+
+    # Both counts at 1 and reported. The second reset cuts the first word
+    # after the first reset before the apb side has taken it.
+    lead, first_length, between, second_length = PAIR_RESETS
+    case.idle(lead)
+    case.reset(first_length)
+    case.idle(between)
+    case.reset(second_length)
+    report_after_wait(case)
 
 
 CASES = {
@@ -989,6 +1099,9 @@ def run_case(case):
     check_event_spacing(case)
     chest = model.ChestModel(case.config, case.loaded, case.num_taps)
     result = chest.run(case.lines)
+    for kind, count in (("stimulus lines", len(case.lines)), ("expected beats", len(result.outputs))):
+        if count >= BENCH_DEPTH:
+            raise model.ModelError(f"{case.name}: {count} {kind}, the testbench holds {BENCH_DEPTH - 1}")
     return result
 
 

@@ -198,6 +198,12 @@ class CaseTest(unittest.TestCase):
             self.assertFalse(beat.invalid)
             self.assertEqual(beat.kernel[beat.config.delay_class << 6 | 1], word)
 
+    def test_case_longer_than_the_bench(self):
+        case = gen_cases.Case("long", model.Config(enable=1, n_rb=6), gen_cases.Channel(1), model.NUM_TAPS)
+        case.idle(gen_cases.BENCH_DEPTH)
+        with self.assertRaises(model.ModelError):
+            gen_cases.run_case(case)
+
     # REVISION is reached by kernel_rewrite alone
     def test_revision_access(self):
         for name, make_case in gen_cases.CASES.items():
@@ -253,6 +259,81 @@ class ApplyRuleTest(unittest.TestCase):
         lines[5].kernel = {1: 0}
         with self.assertRaises(model.ModelError):
             self.run_lines(config, lines)
+
+
+class CountReportTest(unittest.TestCase):
+
+    CONFIG = model.Config(enable=1, n_rb=6, trs_mask=gen_cases.mask_of(4, 5))
+
+    def run_lines(self, *groups):
+        lines = [line for group in groups for line in group]
+        memory = kernels.kernel_memory(model.NUM_TAPS)
+        result = model.ChestModel(self.CONFIG, memory).run(lines)
+        return [status for line, status in zip(lines, result.status) if line.report]
+
+    def idle(self, count):
+        return [model.Line() for _ in range(count)]
+
+    def reset(self, count):
+        return [model.Line(reset=1) for _ in range(count)]
+
+    def report(self):
+        return [model.Line(report=True)]
+
+    def outside(self):
+        return [model.Line(valid=1, user=gen_cases.tuser(0, 6, 3))]
+
+    def trs_pair(self):
+        return [model.Line(valid=1, user=gen_cases.tuser(0, symbol, subcarrier), last=int(subcarrier == 71))
+                for symbol in (4, 5) for subcarrier in range(72)]
+
+    def test_count_cleared_before_any_word(self):
+        first, second = self.run_lines(self.outside(), self.idle(5), self.reset(2), self.idle(100),
+                                       self.report(), self.idle(10), self.report())
+        self.assertEqual((first.error_count, first.interrupts), (0, model.IRQ_PROTOCOL_ERROR))
+        self.assertEqual(second.interrupts, 0)
+
+    def test_reset_of_zero_counts(self):
+        reports = self.run_lines(self.idle(10), self.reset(3), self.idle(100), self.report())
+        self.assertEqual(reports[0].interrupts, 0)
+
+    def test_count_back_at_reported_value(self):
+        first, second = self.run_lines(self.outside(), self.idle(10), self.report(), self.idle(10),
+                                       self.reset(1), self.idle(4), self.outside(), self.idle(10),
+                                       self.report())
+        self.assertEqual((first.error_count, first.interrupts), (1, model.IRQ_PROTOCOL_ERROR))
+        self.assertEqual((second.error_count, second.interrupts), (1, model.IRQ_PROTOCOL_ERROR))
+
+    def test_flag_kept_by_second_reset(self):
+        reports = self.run_lines(self.outside(), self.idle(10), self.report(), self.reset(6),
+                                 self.idle(54), self.reset(1), self.idle(10), self.report(),
+                                 self.idle(10), self.report())
+        self.assertEqual([status.interrupts for status in reports],
+                         [model.IRQ_PROTOCOL_ERROR, model.IRQ_PROTOCOL_ERROR, 0])
+
+    def test_update_count_cleared(self):
+        reports = self.run_lines(self.trs_pair(), self.idle(model.UPDATE_LAG), self.reset(1),
+                                 self.idle(100), self.report())
+        self.assertEqual((reports[0].update_count, reports[0].interrupts), (0, model.IRQ_LOOP_UPDATE))
+
+    # A count not yet advanced when the reset comes leaves no flag in the RTL
+    def test_reset_too_close_to_an_event(self):
+        with self.assertRaises(model.ModelError):
+            self.run_lines(self.outside(), self.idle(model.ERROR_LAG - 1), self.reset(1))
+        self.run_lines(self.outside(), self.idle(model.ERROR_LAG), self.reset(1))
+        with self.assertRaises(model.ModelError):
+            self.run_lines(self.trs_pair(), self.idle(model.UPDATE_LAG - 1), self.reset(1))
+
+    # Second part of kernel_rewrite, after its three streams
+    def test_kernel_rewrite_count_resets(self):
+        case, result = gen_cases.build("kernel_rewrite")
+        self.assertEqual([case.lines[event.line].report for event in case.events], [False] * 8 + [True] * 7)
+        reports = [gen_cases.settled_status(case, result, event.line) for event in case.events[8:]]
+        protocol = model.IRQ_PROTOCOL_ERROR
+        both = protocol | model.IRQ_LOOP_UPDATE
+        self.assertEqual([(status.error_count, status.update_count, status.interrupts) for status in reports],
+                         [(0, 0, both)] + [(0, 0, protocol)] * 3 + [(1, 0, both), (1, 1, both), (0, 0, both)])
+        self.assertLess(len(case.lines), gen_cases.BENCH_DEPTH)
 
 
 if __name__ == "__main__":
