@@ -89,6 +89,12 @@ E18    0ba7268   ECO on F12, trunk      -8.1       -75.8        +6.0      n/a   
 S29    0ba7268   chest on E18, 889 ps   +47.9      0            +6.0      n/a         0       n/a          e18_trunk_and_window.rst
 S30    0ba7268   chest_1g2 on E18       -8.1       -75.8        +6.0      n/a         0       n/a          e18_trunk_and_window.rst
 E19    fb180fb   ECO on F12, 3 rounds   +0.7       0            +15.0     n/a         0       n/a          e19_mean_balance.rst
+F13    7023f0c   GDS, status counts     +24.7      0            n/a       0           0       12,949       e20_status_reset.rst
+E20    7023f0c   ECO on F13, 3 rounds   +1.1       0            +15.0     n/a         0       13,084       e20_status_reset.rst
+S31    dbc2ae6   chest on E20, 889 ps   +57.1      0            +15.0     n/a         0       13,084       e20_status_reset.rst
+S32    dbc2ae6   chest_1g2 on E20       +1.1       0            +15.0     n/a         0       13,084       e20_status_reset.rst
+M4     dbc2ae6   metal ECO on E20       n/a        n/a          n/a       n/a         n/a     n/a          e20_status_reset.rst
+B6     dbc2ae6   power on E20, grades   n/a        n/a          n/a       n/a         n/a     13,084       e20_status_reset.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -156,3 +162,10 @@ route and final report equal F11's. E18's slack is that of sign-off runs
 S30 (833 ps, setup) and S29 (889 ps, hold), which ran on E18 with ``-D
 results=`` and are not a sign-off of it. E19's figures are ``scripts/timing_classes.tcl``'s at 833 ps on the
 database of its third round, which was not signed off.
+
+F13's slack is the flow's own final report at 833 ps, and its area the
+design area at global route. E20's slack is that of S32 at 833 ps and its
+hold that of S31. S31 and S32 are ``signoff run --record`` of ``chest`` and
+``chest_1g2`` on E20, and M4 stopped at the spare selection of the
+metal-only ECO stage. B6 ran ``make power-breakdown idle-power`` on E20 at
+889 ps and at 833 ps.

@@ -10,29 +10,24 @@ the ASAP7 kit at 1.125 GHz (889 ps) on `dsp_clk`, with an APB register file
 on the asynchronous 100 MHz `apb_clk`, five SRAM macros and an L-shaped
 outline whose upper-right quarter is left to the FFT engine's buffer SRAMs.
 
-![Routed layout of release 1.2 after the ECO stage, run E15, whose layout the release run's E16 repeats; spare clusters in green](runs/e15_final.png)
+![Routed layout of release 1.3's base after the ECO stage, run E20; spare clusters in green](runs/e20_final.png)
 
 ## Releases
 
-Release 1.3, a 1.2 GHz (833 ps) speed grade of the same block on one
-database with the 1.125 GHz grade, is in progress and not signed off;
-release 1.2 stays the signed-off release. Each grade has its own sign-off
-configuration (`signoff/chest.toml` at 889 ps, `signoff/chest_1g2.toml` at
-833 ps), the flow implements 833 ps, and the ECO stage balances the clock
-tree's gating domains on the routed database, with a buffer in the common
-trunk that takes the registers' mean arrival back to 1.2's. Three ECO
-attempts ran on the same flow result (F11, and F12 equal to it). E17
-(`runs/e17_first_1g2_base.rst`) kept +1.5 ps of setup at SS at 833 ps but
-left the mean 13.8 ps below 1.2's. E18 (`runs/e18_trunk_and_window.rst`)
-brought the mean within 4.8 ps and passed every check of `chest` at 889 ps
-but `record` (S29), but missed setup at 833 ps by 8.1 ps (S30). E19
-(`runs/e19_mean_balance.rst`), measured after its third round by the
-project's own scripts, keeps +0.7 ps of setup at 833 ps (it was not timed
-at 889 ps), hold at +15.0 ps at FF, and the mean 3.8 ps below 1.2's at SS
-and 3.4 ps below at FF; the spread of register clock arrivals at SS is
-41.5 ps against 40, set inside the `u_dmrs_buffer` gate's own tree. E19
-was not signed off. The budget that set the 1.3 changes is
-recorded in `runs/a1_budget_833.rst`.
+Release 1.3 is a 1.2 GHz (833 ps) speed grade of the same block, on one
+database with the 1.125 GHz grade, and is in progress. Each grade has its
+own sign-off configuration (`signoff/chest.toml` at 889 ps,
+`signoff/chest_1g2.toml` at 833 ps). The flow implements 833 ps, and the
+ECO stage balances the clock tree's gating domains on the routed database
+to within 4 ps of release 1.2's mean arrival. On run E20, the ECO stage on
+flow run F13 of the RTL of commit 7023f0c, both configurations gave
+SIGNOFF PASS in the working checkout at commit dbc2ae6 (S31 at 889 ps with
++57.1 ps of setup at SS, S32 at 833 ps with +1.1 ps, hold +15.0 ps at FF),
+and commit 552fecd records their figures (`runs/e20_status_reset.rst`).
+The release run on a clean checkout, the hand-off views of E20, the DRC
+windows of its die and the metal-only ECO test on it are listed under
+Closed and open below. Release 1.2 stays the signed-off release. The budget
+that set the 1.3 changes is recorded in `runs/a1_budget_833.rst`.
 
 Release 1.2 is commit 2798981 and is the signed-off release
 (`runs/s22_release_1_2.rst`). It makes the block ready for metal-only ECOs
@@ -43,8 +38,7 @@ adds 1,176 spare cells in 84 clusters, a read-only REVISION register at
 scripted metal-only ECO stage (`make eco-metal`, described in the Metal-Only
 ECO note, `doc/metal_eco.rst`) with its test `eco/revision_m1`. Its RTL is
 frozen at commit a30262e, and its flow at commit 35396f8; commit 2798981
-adds only the recorded sign-off figures, and the commits after it change
-documents and records only. On a fresh clone of 2798981 with no `build/`,
+adds only the recorded sign-off figures. On a fresh clone of 2798981 with no `build/`,
 `make signoff THREADS=8` (runs F10, E16 and S24, 71 minutes), `make
 handoff` and `signoff run signoff/chest.toml --release` (run S25) ran in
 turn: SIGNOFF PASS with 29 checks passed, the project's own checks and
@@ -75,7 +69,10 @@ Each measured figure names the run and commit that made it. The runs are
 listed in `runs/runs.rst`. For release 1.2, F10, E16, S24 and S25 are its
 release run on a clean checkout of 2798981 (`runs/s22_release_1_2.rst`);
 F10's and E16's DEFs equal those of F9 and E15, the first release run of
-35396f8, and B4 is the power breakdown on E15. For release 1.0, F4, E4 and
+35396f8, and B4 is the power breakdown on E15. For release 1.3, F13 and E20 are the flow
+and ECO stage of the RTL of commit 7023f0c in the working checkout, S31 and
+S32 the sign-off runs on E20, and B6 `make power-breakdown idle-power` on
+E20 at both grades. For release 1.0, F4, E4 and
 S11 are its release run on a clean checkout (S9 on E3 gave the same
 figures). For release 1.1,
 F7, E10, S17, S18 and S19 are its release run on a clean checkout of
@@ -84,28 +81,28 @@ working checkout, and S17 gave the same figures as S15 on E9. B2 is the
 project's power breakdown on E7, whose ECO changed as many cells in its two
 rounds (277 and 11) and gave the same sign-off timing and power as E9.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +12.7 ps (S24, 2798981) |
-| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +11.6 ps FF (S24) |
-| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) | 24 in every run, 12 runs (S24) |
-| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) | 1,272 (S24) |
-| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) | 39.21 mW (S24) |
-| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) | 17.21 mW (S24) |
-| Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) | 1.29 mW (B4 on E15) |
-| Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.045 mW at TT, 0.362 mW at SS, spares in (B4) |
-| Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,606 nJ (B4) |
-| Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized; 70,242 placed, with 1,176 spares in 84 clusters (1.67%) (F10, E16) |
-| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) |
-| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 57.3% routed; 46.0% and 50.4% (E16) |
-| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.3% (E16) |
-| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E16) |
-| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) |
-| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) |
-| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3, E20 (in progress) |
+|---|---|---|---|---|---|
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +12.7 ps (S24, 2798981) | +57.1 ps at 889 ps (S31), +1.1 ps at 833 ps (S32), dbc2ae6 |
+| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +11.6 ps FF (S24) | +15.0 ps FF (S31, S32) |
+| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) | 24 in every run, 12 runs (S24) | 24 in every run, 12 runs (S31) |
+| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) | 1,272 (S24) | 1,272 (S31) |
+| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) | 39.21 mW (S24) | 39.43 mW at 889 ps (S31), 40.40 mW at 833 ps (S32) |
+| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) | 17.21 mW (S24) | 17.46 mW at 889 ps, 18.43 mW at 833 ps (B6 on E20) |
+| Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) | 1.29 mW (B4 on E15) | 1.34 mW at 889 ps, 1.38 mW at 833 ps (B6) |
+| Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.045 mW at TT, 0.362 mW at SS, spares in (B4) | 0.038 mW at TT, 0.339 mW at SS, spares in (B6) |
+| Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,606 nJ (B4) | not computed |
+| Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized; 70,242 placed, with 1,176 spares in 84 clusters (1.67%) (F10, E16) | 63,374 synthesized; 69,722 placed, with 1,246 spares in 89 clusters (1.79%) (S31, E20) |
+| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) | the same outline (F13); no hand-off views made |
+| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 57.3% routed; 46.0% and 50.4% (E16) | 57.1% routed; 46.5% and 48.5% (E20) |
+| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.3% (E16) | 0.9% (E20) |
+| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E16) | 11 (E20) |
+| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) | 84.1% at 889 ps and 89.8% at 833 ps, rotator stage 2 (E20) |
+| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) | 0.46% VDD, 0.52% VSS (S31) |
+| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) | register mean 406.7 ps SS, spread 31.5 ps (E20); port-register skew 10.7 ps (limit 41.65 ps at 833 ps); slew 44.5 ps at TT (S31) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E20, S31, S32) |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) | 12 runs pass; lines 98.9%, branches 97.8%; mutants 28 of 30 and 15 of 20 (S31) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 28 checks with --record, own checks pass, at both grades (S31, S32, working checkout) |
 
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
@@ -141,6 +138,30 @@ aimed 15 ps past zero for the 12 ps that it asks for; the cause of 1.1's
 gate simulation ran (`make handoff`); one shared file for the scratch
 routing and splice of both ECO stages (`flow/eco_splice.tcl`); and the
 release run on a clean checkout (F10, E16, S24, S25 and S26).
+
+Closed in release 1.3 so far: the 833 ps grade on the same database as
+the 889 ps grade, with its own sign-off configuration and hand-off SDC
+views, SIGNOFF PASS at both grades on E20 in the working checkout (S31,
+S32), the clock balance of the gating domains (register spread 31.5 ps at
+SS against 74.0 ps in 1.2), the power at both grades with leakage by
+flavour (B6), and counts that a lone `dsp_clk` reset clears while not 0,
+which the first status word after the reset now reports (bench run
+`kernel_rewrite`, second part).
+
+Open in release 1.3: the release run on a clean checkout, the hand-off
+views of E20 and a LEF compared with 1.2's, and the DRC windows of E20's
+die over the 43 seeds of D3 were not run. The metal-only ECO test
+`eco/revision_m1` stops at its spare selection on E20 (run M4), since 23
+registers of `u_track_loop` that synthesis names by number are numbered
+differently in the patched copy, and the change then asks for 340 spares
+(`runs/e20_status_reset.rst`); its figures in `runs/signoff.csv` are still
+those of M3 on release 1.2's E15. The bench runs only 6 taps, since the
+testbench fixes `NUM_TAPS`, so 10 taps is reached by no bench run. The
+Interface's statement that an apply never changes `s_axis_re_tready`
+inside a symbol does not hold when an apply that clears ENABLE is taken at
+the edge that accepts a symbol's first beat, which Interface section 6
+tells software to avoid. The integration notes and the latency note
+describe release 1.2 and do not yet cover the 833 ps grade.
 
 Open in release 1.2: the clock skew is 69.4 ps (56.3 ps in 1.1). The chain
 trim now keeps the buffers ahead of the Gold generator's clock gate, whose
