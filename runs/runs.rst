@@ -95,6 +95,11 @@ S31    dbc2ae6   chest on E20, 889 ps   +57.1      0            +15.0     n/a   
 S32    dbc2ae6   chest_1g2 on E20       +1.1       0            +15.0     n/a         0       13,084       e20_status_reset.rst
 M4     dbc2ae6   metal ECO on E20       n/a        n/a          n/a       n/a         n/a     n/a          e20_status_reset.rst
 B6     dbc2ae6   power on E20, grades   n/a        n/a          n/a       n/a         n/a     13,084       e20_status_reset.rst
+F14    258d111   GDS, release run       +24.7      0            n/a       0           0       12,949       f14_release_run_1_3.rst
+E21    258d111   ECO on F14, 3 rounds   +1.1       0            +15.0     n/a         0       13,084       f14_release_run_1_3.rst
+S33    258d111   chest on E21, 889 ps   +57.1      0            +15.0     n/a         0       13,084       f14_release_run_1_3.rst
+S34    258d111   chest_1g2 on E21       +1.1       0            +15.0     n/a         0       13,084       f14_release_run_1_3.rst
+D4     258d111   DRC, 43 seeds on E21   n/a        n/a          n/a       n/a         0       n/a          f14_release_run_1_3.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -169,3 +174,10 @@ hold that of S31. S31 and S32 are ``signoff run --record`` of ``chest`` and
 ``chest_1g2`` on E20, and M4 stopped at the spare selection of the
 metal-only ECO stage. B6 ran ``make power-breakdown idle-power`` on E20 at
 889 ps and at 833 ps.
+
+F14, E21, S33 and S34 ran on a fresh clone of 258d111 with an empty
+``build/``: ``make eco THREADS=8``, then the project's own checks and both
+sign-off configurations side by side, with the commands of ``make
+signoff``. F14's slack is the flow's own final report at 833 ps, E21's
+slack that of S34 and its hold that of S33. D4 ran the sign-off DRC alone
+on E21 over the 43 seeds of D3.

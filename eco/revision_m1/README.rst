@@ -40,7 +40,9 @@ Every other case must come out equal to the committed one.
 ==============
 
 The runs of this change, with their cost and sign-off, are recorded in the
-Metal-Only ECO note, section 4 (The stage's test). The change is run with
-``make eco-metal METAL_ECO=revision_m1``, and ``make eco-metal-frozen-fault``
-then shows the frozen check failing on a copy of its result with one cell
+Metal-Only ECO note, section 4 (The stage's test). The change runs on the
+base of release 1.2, commit 2798981 (run M3). On release 1.3's base the
+stage stops at its spare selection (run M4). The change is run with ``make
+eco-metal METAL_ECO=revision_m1``, and ``make eco-metal-frozen-fault`` then
+shows the frozen check failing on a copy of its result with one cell
 resized.

@@ -24,9 +24,15 @@ flow run F13 of the RTL of commit 7023f0c, both configurations gave
 SIGNOFF PASS in the working checkout at commit dbc2ae6 (S31 at 889 ps with
 +57.1 ps of setup at SS, S32 at 833 ps with +1.1 ps, hold +15.0 ps at FF),
 and commit 552fecd records their figures (`runs/e20_status_reset.rst`).
-The release run on a clean checkout, the hand-off views of E20, the DRC
-windows of its die and the metal-only ECO test on it are listed under
-Closed and open below. Release 1.2 stays the signed-off release. The budget
+On a fresh clone of commit 258d111 with no `build/`, `make eco THREADS=8`
+(F14 and E21, 119 minutes) gave the same figures as F13 and E20. The own
+checks and both sign-off configurations then ran side by side (S33 and
+S34): every own check passed, and each configuration gave SIGNOFF PASS
+with 29 checks, `record` among them. `make handoff` built the views of
+both grades on E21, and every read-back passed
+(`runs/f14_release_run_1_3.rst`). No `--release` run was made, and the
+open items are listed under Closed and open below. Release 1.2 stays the
+signed-off release. The budget
 that set the 1.3 changes is recorded in `runs/a1_budget_833.rst`.
 
 Release 1.2 is commit 2798981 and is the signed-off release
@@ -72,7 +78,9 @@ F10's and E16's DEFs equal those of F9 and E15, the first release run of
 35396f8, and B4 is the power breakdown on E15. For release 1.3, F13 and E20 are the flow
 and ECO stage of the RTL of commit 7023f0c in the working checkout, S31 and
 S32 the sign-off runs on E20, and B6 `make power-breakdown idle-power` on
-E20 at both grades. For release 1.0, F4, E4 and
+E20 at both grades. F14, E21, S33 and S34 are release 1.3's base on a
+clean checkout of 258d111 (`runs/f14_release_run_1_3.rst`), whose figures
+equal those of F13, E20, S31 and S32. For release 1.0, F4, E4 and
 S11 are its release run on a clean checkout (S9 on E3 gave the same
 figures). For release 1.1,
 F7, E10, S17, S18 and S19 are its release run on a clean checkout of
@@ -81,7 +89,7 @@ working checkout, and S17 gave the same figures as S15 on E9. B2 is the
 project's power breakdown on E7, whose ECO changed as many cells in its two
 rounds (277 and 11) and gave the same sign-off timing and power as E9.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3, E20 (in progress) |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3, E20 and E21 (in progress) |
 |---|---|---|---|---|---|
 | `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +12.7 ps (S24, 2798981) | +57.1 ps at 889 ps (S31), +1.1 ps at 833 ps (S32), dbc2ae6 |
 | Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +11.6 ps FF (S24) | +15.0 ps FF (S31, S32) |
@@ -93,7 +101,7 @@ rounds (277 and 11) and gave the same sign-off timing and power as E9.
 | Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.045 mW at TT, 0.362 mW at SS, spares in (B4) | 0.038 mW at TT, 0.339 mW at SS, spares in (B6) |
 | Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,606 nJ (B4) | not computed |
 | Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized; 70,242 placed, with 1,176 spares in 84 clusters (1.67%) (F10, E16) | 63,374 synthesized; 69,722 placed, with 1,246 spares in 89 clusters (1.79%) (S31, E20) |
-| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) | the same outline (F13); no hand-off views made |
+| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) | the same; LEF equal to the one written from 1.2's floorplan database (`make handoff` on E21) |
 | Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 57.3% routed; 46.0% and 50.4% (E16) | 57.1% routed; 46.5% and 48.5% (E20) |
 | SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.3% (E16) | 0.9% (E20) |
 | Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E16) | 11 (E20) |
@@ -102,7 +110,7 @@ rounds (277 and 11) and gave the same sign-off timing and power as E9.
 | Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) | register mean 406.7 ps SS, spread 31.5 ps (E20); port-register skew 10.7 ps (limit 41.65 ps at 833 ps); slew 44.5 ps at TT (S31) |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E20, S31, S32) |
 | Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) | 12 runs pass; lines 98.9%, branches 97.8%; mutants 28 of 30 and 15 of 20 (S31) |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 28 checks with --record, own checks pass, at both grades (S31, S32, working checkout) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 29 checks, own checks pass, at both grades (S33, S34, clean checkout of 258d111); 28 checks with --record (S31, S32) |
 
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
@@ -144,18 +152,22 @@ the 889 ps grade, with its own sign-off configuration and hand-off SDC
 views, SIGNOFF PASS at both grades on E20 in the working checkout (S31,
 S32), the clock balance of the gating domains (register spread 31.5 ps at
 SS against 74.0 ps in 1.2), the power at both grades with leakage by
-flavour (B6), and counts that a lone `dsp_clk` reset clears while not 0,
+flavour (B6), counts that a lone `dsp_clk` reset clears while not 0,
 which the first status word after the reset now reports (bench run
-`kernel_rewrite`, second part).
+`kernel_rewrite`, second part), the base on a clean checkout of 258d111
+with SIGNOFF PASS at both grades (F14, E21, S33 and S34), and the hand-off
+views of both grades, with a LEF byte for byte the one that the hand-off
+script writes from release 1.2's floorplan database.
 
-Open in release 1.3: the release run on a clean checkout, the hand-off
-views of E20 and a LEF compared with 1.2's, and the DRC windows of E20's
-die over the 43 seeds of D3 were not run. The metal-only ECO test
-`eco/revision_m1` stops at its spare selection on E20 (run M4), since 23
-registers of `u_track_loop` that synthesis names by number are numbered
-differently in the patched copy, and the change then asks for 340 spares
-(`runs/e20_status_reset.rst`); its figures in `runs/signoff.csv` are still
-those of M3 on release 1.2's E15. The bench runs only 6 taps, since the
+Open in release 1.3: no run with `--release` was made, and release 1.2's
+own final LEF was not rebuilt to compare. The sign-off DRC over the 43
+seeds of D3 on E21 (run D4) is not recorded yet. The metal-only ECO test
+`eco/revision_m1` runs at release 1.2's commit 2798981 (run M3), and its
+figures in `runs/signoff.csv` are M3's on release 1.2's E15. On E20 it
+stops at its spare selection (run M4), since 23 registers of
+`u_track_loop` that synthesis names by number are numbered differently in
+the patched copy, and the change then asks for 340 spares
+(`runs/e20_status_reset.rst`). The bench runs only 6 taps, since the
 testbench fixes `NUM_TAPS`, so 10 taps is reached by no bench run. The
 Interface's statement that an apply never changes `s_axis_re_tready`
 inside a symbol does not hold when an apply that clears ENABLE is taken at
