@@ -117,4 +117,73 @@ No ``--release`` run was made.
 D4: sign-off DRC over the die windows of E21
 ============================================
 
-D4 is not recorded here yet.
+D4 repeats run D3 on E21, with the same 43 seeds. Each run was ``signoff
+run signoff/chest.toml --only drc --seed N -j 2 --out build/d4/drc_seedN``
+in the clone of 258d111. Two ran at a time beside the own checks, S33 and
+S34, and seven at a time after them, with ``make handoff`` beside them for
+10 minutes. The columns are those of D3. Windows, the window files that
+``scripts/drc_windows.py`` placed on the grid, and the windows that it
+could not place, after the plus sign, come from that script on each
+folder. New and Union are counted from those placements in the order of
+the list. Violations and Stock are ``drc_violations`` and
+``drc_stock_markers`` of each ``report.json``. Every verdict is SIGNOFF
+PARTIAL, as for any run with ``--only``.
+
+====  =======  ===  =====  ==========  =====  =============  ===========
+Seed  Windows  New  Union  Violations  Stock  drc, verdict   Time
+====  =======  ===  =====  ==========  =====  =============  ===========
+0     69       69   69     0           43527  pass, PARTIAL  22 min 22 s
+52    69       45   114    0           42484  pass, PARTIAL  22 min 35 s
+45    69       33   147    0           42693  pass, PARTIAL  20 min 28 s
+121   69       18   165    0           41282  pass, PARTIAL  19 min 49 s
+4     69       10   175    0           43539  pass, PARTIAL  20 min 14 s
+63    67 + 2   9    184    0           41004  pass, PARTIAL  19 min 46 s
+11    69       5    189    0           42237  pass, PARTIAL  20 min 10 s
+31    69       6    195    0           43204  pass, PARTIAL  19 min 48 s
+48    68 + 1   2    197    0           42570  pass, PARTIAL  20 min 5 s
+61    68 + 1   1    198    0           42720  pass, PARTIAL  19 min 38 s
+14    67 + 2   2    200    0           41564  pass, PARTIAL  18 min 37 s
+59    69       3    203    0           42399  pass, PARTIAL  18 min 45 s
+179   69       5    208    0           43750  pass, PARTIAL  19 min 0 s
+329   69       5    213    0           42557  pass, PARTIAL  18 min 52 s
+207   66 + 3   3    216    0           40159  pass, PARTIAL  17 min 45 s
+36    68 + 1   1    217    0           42528  pass, PARTIAL  18 min 44 s
+229   68 + 1   0    217    0           43240  pass, PARTIAL  20 min 43 s
+38    69       2    219    0           42565  pass, PARTIAL  20 min 45 s
+214   68 + 1   2    221    0           42184  pass, PARTIAL  19 min 57 s
+240   69       3    224    0           41622  pass, PARTIAL  20 min 6 s
+291   68 + 1   1    225    0           40699  pass, PARTIAL  19 min 29 s
+335   69       2    227    0           41802  pass, PARTIAL  19 min 57 s
+361   67 + 2   0    227    0           41661  pass, PARTIAL  20 min 4 s
+368   69       1    228    0           42857  pass, PARTIAL  20 min 43 s
+468   68 + 1   1    229    0           42941  pass, PARTIAL  20 min 28 s
+18    69       1    230    0           44630  pass, PARTIAL  21 min 10 s
+23    69       0    230    0           41425  pass, PARTIAL  20 min 48 s
+25    69       1    231    0           42718  pass, PARTIAL  21 min 3 s
+33    67 + 2   1    232    0           42388  pass, PARTIAL  20 min 33 s
+57    68 + 1   0    232    0           40799  pass, PARTIAL  20 min 16 s
+84    68 + 1   0    232    0           41251  pass, PARTIAL  21 min 35 s
+91    68 + 1   1    233    0           42632  pass, PARTIAL  21 min 42 s
+117   68 + 1   0    233    0           42605  pass, PARTIAL  22 min 10 s
+189   69       1    234    0           41138  pass, PARTIAL  21 min 51 s
+199   67 + 2   1    235    0           41687  pass, PARTIAL  21 min 43 s
+234   69       1    236    0           43154  pass, PARTIAL  22 min 19 s
+327   68 + 1   0    236    0           41778  pass, PARTIAL  21 min 45 s
+404   68 + 1   1    237    0           42288  pass, PARTIAL  20 min 59 s
+427   69       1    238    0           43009  pass, PARTIAL  20 min 50 s
+438   68 + 1   0    238    0           43020  pass, PARTIAL  20 min 42 s
+449   66 + 3   0    238    0           41497  pass, PARTIAL  20 min 31 s
+453   68 + 1   0    238    0           42357  pass, PARTIAL  21 min 9 s
+469   67 + 2   0    238    0           41643  pass, PARTIAL  20 min 26 s
+====  =======  ===  =====  ==========  =====  =============  ===========
+
+Every one of the 43 runs gave ``drc`` PASS with ``drc_violations`` 0, so
+no checked window holds a marker outside the stock rules. The command
+counts the stock markers, 40,159 to 44,630 a run, and does not judge them.
+
+The seeds draw other windows on E21 than on E16. The 43 runs checked 238
+of the die's 261 windows, against 258 on E16, so 23 windows of E21's die
+are not shown as checked. The union is counted from the script's
+placements of each folder; its own union line over all 43 folders in one
+run is not recorded here. No further seeds were drawn for the windows that
+are left.

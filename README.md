@@ -108,7 +108,7 @@ rounds (277 and 11) and gave the same sign-off timing and power as E9.
 | Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) | 84.1% at 889 ps and 89.8% at 833 ps, rotator stage 2 (E20) |
 | Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) | 0.46% VDD, 0.52% VSS (S31) |
 | Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) | register mean 406.7 ps SS, spread 31.5 ps (E20); port-register skew 10.7 ps (limit 41.65 ps at 833 ps); slew 44.5 ps at TT (S31) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E20, S31, S32) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E20, E21, S31 to S34); DRC clean in 238 of 261 die windows over 43 draws (D4) |
 | Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) | 12 runs pass; lines 98.9%, branches 97.8%; mutants 28 of 30 and 15 of 20 (S31) |
 | Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 29 checks, own checks pass, at both grades (S33, S34, clean checkout of 258d111); 28 checks with --record (S31, S32) |
 
@@ -117,7 +117,9 @@ typical-only views and stated power, and are estimates. The sign-off DRC
 runs its deck on a sample of the die's windows, as the command does; run D2
 drew every window of release 1.1's die at least once, and run D3, with the
 same 43 seeds on release 1.2's E16, 258 of its 261 windows, each with 0
-violations (`runs/d3_drc_coverage_e16.rst`).
+violations (`runs/d3_drc_coverage_e16.rst`). Run D4, the same seeds on
+release 1.3's E21, drew 238 of the 261 windows, each with 0 violations
+(`runs/f14_release_run_1_3.rst`).
 
 ## Closed and open
 
@@ -161,10 +163,11 @@ script writes from release 1.2's floorplan database.
 
 Open in release 1.3: no run with `--release` was made, and release 1.2's
 own final LEF was not rebuilt to compare. The sign-off DRC over the 43
-seeds of D3 on E21 (run D4) is not recorded yet. The metal-only ECO test
-`eco/revision_m1` runs at release 1.2's commit 2798981 (run M3), and its
-figures in `runs/signoff.csv` are M3's on release 1.2's E15. On E20 it
-stops at its spare selection (run M4), since 23 registers of
+seeds of D3 on E21 (run D4) checked 238 of the die's 261 windows, each
+with 0 violations, and 23 windows are not shown as checked. The metal-only
+ECO test `eco/revision_m1` runs at release 1.2's commit 2798981 (run M3),
+and its figures in `runs/signoff.csv` are M3's on release 1.2's E15. On
+E20 it stops at its spare selection (run M4), since 23 registers of
 `u_track_loop` that synthesis names by number are numbered differently in
 the patched copy, and the change then asks for 340 spares
 (`runs/e20_status_reset.rst`). The bench runs only 6 taps, since the
