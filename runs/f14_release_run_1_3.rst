@@ -183,7 +183,11 @@ counts the stock markers, 40,159 to 44,630 a run, and does not judge them.
 
 The seeds draw other windows on E21 than on E16. The 43 runs checked 238
 of the die's 261 windows, against 258 on E16, so 23 windows of E21's die
-are not shown as checked. The union is counted from the script's
-placements of each folder; its own union line over all 43 folders in one
-run is not recorded here. No further seeds were drawn for the windows that
-are left.
+are not shown as checked. Run over the 43 folders,
+``scripts/drc_windows.py`` prints the lines below and exits 1, because 33
+window files could not be placed::
+
+    union: 238 of 342 windows, 238 of them in the die
+    drc_windows: 33 window files could not be placed
+
+No further seeds were drawn for the windows that are left.
