@@ -488,6 +488,8 @@ class ChestModel:
         self.apply_cycle = None
         self.apply_request_cycle = None
         self.apply_with_beat = False
+        self.hold_cycle = None
+        self.hold_enable = 1
         self.beats = []
         self.updates = []
 
@@ -550,21 +552,27 @@ class ChestModel:
             line = lines[index]
 
             # tready is registered from the applied enable, so it changes in
-            # the second cycle after an apply lands
+            # the second cycle after an apply lands. It is low in the two
+            # cycles after the start of the hold for an apply that clears
+            # ENABLE.
             enable = self.config.enable
-            ready = self.ready_enable == 1 and self.cycle >= self.ready_from and not line.reset
+            ready = (self.ready_enable == 1 and self.cycle >= self.ready_from and not line.reset
+                     and not self._holding())
             if fresh:
                 ready_by_line.append(int(ready))
                 hold_start = self.cycle
                 if line.kernel is not None:
                     self._write_kernel(index, line.kernel)
                 if line.apply is not None:
+                    if not line.reset:
+                        self._take_held_apply()
                     if self.pending_apply is not None:
                         raise ModelError(f"line {index}: apply while another is pending")
                     self.pending_apply = line.apply
                     self.apply_request_cycle = self.cycle
                     self.apply_with_beat = bool(line.valid) and not ready
-            self._land_apply()
+            if not line.reset:
+                self._land_apply(bool(line.valid) and ready)
 
             if line.reset:
                 if line.valid:
@@ -604,25 +612,48 @@ class ChestModel:
             raise ModelError(f"line {index}: kernel write while enabled or with an apply pending")
         self.kernel_memory = {**self.kernel_memory, **words}
 
-    # Apply, taken only while idle
-    def _land_apply(self):
+    # tready held low for the take of an apply that clears ENABLE
+    def _holding(self):
+        return (self.hold_cycle is not None and self.cycle - self.hold_cycle in (1, 2)
+                and not self.hold_enable)
+
+    # An apply is taken at the edge after its hold starts, whatever the line
+    def _take_held_apply(self):
+        if self.pending_apply is not None and self.hold_cycle == self.cycle - 1:
+            self._take_apply()
+
+    # Apply, taken only while idle, behind a hold that starts at an idle edge
+    # that accepts no beat; the apply is taken at the next edge. A beat at the
+    # hold's edge is a symbol's first, which then runs under the old
+    # configuration. For an apply that clears ENABLE the hold keeps tready
+    # low at the two edges after its start.
+    def _land_apply(self, beat):
         if self.pending_apply is None:
             return
-        if self.cycle - self.last_activity <= IDLE_CYCLES:
+        if self.hold_cycle == self.cycle - 1:
+            self._take_apply()
+            return
+        if self.cycle - self.last_activity <= IDLE_CYCLES or beat:
             return
 
-        # tready follows ENABLE, so an apply that changes it needs a fixed
-        # cycle. One that enables must come with a beat, which the disabled
-        # block holds until the apply lands. One that disables must be
-        # requested well before the stream ends, so that the idle count and
-        # not the crossing sets its cycle.
-        enabling = self.pending_apply.enable and not self.config.enable
+        # tready follows ENABLE, so an apply that clears it needs a fixed
+        # cycle. It must be requested well before the stream's gap, so that
+        # the idle count and not the crossing sets the cycle of its hold.
         disabling = self.config.enable and not self.pending_apply.enable
-        if enabling and not self.apply_with_beat:
-            raise ModelError("an apply that sets ENABLE comes without a held beat, so tready has no fixed cycle")
         if disabling and (self.cycle != self.last_activity + IDLE_CYCLES + 1
                           or self.cycle - self.apply_request_cycle < APPLY_LEAD):
             raise ModelError("an apply that clears ENABLE is not held by the stream, so tready has no fixed cycle")
+        self.hold_cycle = self.cycle
+        self.hold_enable = self.pending_apply.enable
+
+    def _take_apply(self):
+
+        # An apply that sets ENABLE must come with a beat, which the disabled
+        # block holds until the apply lands, since tready then has no fixed
+        # cycle
+        enabling = self.pending_apply.enable and not self.config.enable
+        if enabling and not self.apply_with_beat:
+            raise ModelError("an apply that sets ENABLE comes without a held beat, so tready has no fixed cycle")
         self.config = self.pending_apply
         self.pending_apply = None
 
@@ -653,6 +684,7 @@ class ChestModel:
                 break
             beat.lost = True
         self._clear_dsp_state()
+        self.hold_cycle = None
         self.ready_from = self.cycle + READY_RELEASE
         self.last_activity = self.cycle
 

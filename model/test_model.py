@@ -249,9 +249,38 @@ class ApplyRuleTest(unittest.TestCase):
         lines[8 * 72 - 100].apply = None
         lines[100].apply = model.Config(enable=0, n_rb=6)
         result = self.run_lines(config, lines)
-        landing = 8 * 72 - 1 + model.IDLE_CYCLES + 1
-        self.assertEqual(result.ready[landing + 1], 1)
-        self.assertEqual(result.ready[landing + 2], 0)
+        hold = 8 * 72 - 1 + model.IDLE_CYCLES + 1
+        self.assertEqual(result.ready[hold], 1)
+        self.assertEqual(result.ready[hold + 1], 0)
+
+    # The first beat of a symbol at the first idle edge keeps the symbol
+    # whole; one edge later the symbol is refused from its first beat
+    def test_disabling_apply_meets_a_symbol_start(self):
+        config = model.Config(enable=1, n_rb=6)
+
+        def symbol(number):
+            return [model.Line(valid=1, user=gen_cases.tuser(0, number, subcarrier), last=int(subcarrier == 71))
+                    for subcarrier in range(72)]
+
+        for gap, whole in ((63, True), (64, True), (65, False), (66, False)):
+            lines = [line for number in range(7) for line in symbol(number)]
+            lines[100].apply = model.Config(enable=0, n_rb=6)
+            lines += [model.Line() for _ in range(gap)]
+            start = len(lines)
+            lines += symbol(7) + [model.Line() for _ in range(100)]
+            if whole:
+                result = self.run_lines(config, lines)
+                self.assertEqual(result.ready[start:start + 72], [1] * 72)
+                self.assertEqual(len(result.beats), 8 * 72)
+                hold = start + 71 + model.IDLE_CYCLES + 1
+                self.assertEqual(result.ready[hold:hold + 3], [1, 0, 0])
+            else:
+                lines[start].apply = config
+                result = self.run_lines(config, lines)
+                self.assertEqual(result.ready[start], 0)
+                self.assertEqual(result.ready[start + 1:start + 72], [1] * 71)
+                self.assertEqual(len(result.beats), 8 * 72)
+                self.assertFalse(any(beat.error for beat in result.beats[7 * 72:]))
 
     def test_kernel_write_while_enabled(self):
         config = model.Config(enable=1, n_rb=6)

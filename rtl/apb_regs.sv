@@ -28,6 +28,9 @@ module apb_regs
   output chest_cfg_t   cfg,
   output logic         config_taken,
   input  logic         idle,
+  input  logic         apply_hold,
+  output logic         apply_request,
+  output logic         apply_disables,
   input  logic         error_event,
   input  logic         update_event,
   input  logic [23:0]  freq_step,
@@ -278,7 +281,6 @@ module apb_regs
   logic       apply_ready;
   logic       apply_busy;
   logic       apply_done;
-  logic       apply_request;
   logic       apply_take;
   logic [6:0] staged_n_rb;
 
@@ -348,8 +350,12 @@ module apb_regs
   // applied configuration.
   logic applied_clk;
 
-  assign apply_take   = apply_request & idle;
-  assign config_taken = apply_take;
+  // Taken at the edge after the input stage's hold has started, at an idle
+  // edge that accepted no beat. The input stage holds tready low for an
+  // apply that clears ENABLE.
+  assign apply_disables = !apply_received.enable;
+  assign apply_take     = apply_request & apply_hold;
+  assign config_taken   = apply_take;
 
   clock_gate u_applied_gate (
     .clk     (dsp_clk),
@@ -376,9 +382,12 @@ module apb_regs
   status_word_t status_held;
   logic         status_request;
 
-  logic         status_done;
+  logic         status_load;
+  logic         status_acknowledged;
   logic         error_cleared;
   logic         update_cleared;
+  logic         error_cleared_sent;
+  logic         update_cleared_sent;
 
   // Event counts
   always_ff @(posedge dsp_clk) begin
@@ -393,19 +402,41 @@ module apb_regs
 
   // Counts cleared by a dsp reset while not 0
   // Each flag is set by a dsp reset that clears a count that is not 0, and
-  // cleared only by power-on or when a word that carries the change has been
-  // taken by the apb side, so that a word cut by a further reset does not
-  // lose it.
+  // every word loaded while it is set carries the change. A second flag
+  // tells whether the held word is such a word. The first flag is cleared
+  // once the apb side has acknowledged a word that carries it, whether or not
+  // the request is still high, since a dsp reset drops the request at once
+  // while the apb side may still take the held word. A reset that clears a
+  // count that is not 0 sets the flag again and marks the held word as not
+  // carrying it, since that word was loaded before the reset. Power-on
+  // clears both.
   always_ff @(posedge dsp_clk) begin
     if (power_on_rst) begin
-      error_cleared  <= 1'b0;
-      update_cleared <= 1'b0;
-    end else if (dsp_rst) begin
-      error_cleared  <= error_cleared  | (error_count  != 8'd0);
-      update_cleared <= update_cleared | (update_count != 8'd0);
-    end else if (status_done) begin
-      error_cleared  <= error_cleared  & !status_held.error_changed;
-      update_cleared <= update_cleared & !status_held.update_changed;
+      error_cleared      <= 1'b0;
+      error_cleared_sent <= 1'b0;
+    end else if (dsp_rst && error_count != 8'd0) begin
+      error_cleared      <= 1'b1;
+      error_cleared_sent <= 1'b0;
+    end else if (status_acknowledged && error_cleared_sent) begin
+      error_cleared      <= 1'b0;
+      error_cleared_sent <= 1'b0;
+    end else if (status_load) begin
+      error_cleared_sent <= error_cleared;
+    end
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    if (power_on_rst) begin
+      update_cleared      <= 1'b0;
+      update_cleared_sent <= 1'b0;
+    end else if (dsp_rst && update_count != 8'd0) begin
+      update_cleared      <= 1'b1;
+      update_cleared_sent <= 1'b0;
+    end else if (status_acknowledged && update_cleared_sent) begin
+      update_cleared      <= 1'b0;
+      update_cleared_sent <= 1'b0;
+    end else if (status_load) begin
+      update_cleared_sent <= update_cleared;
     end
   end
 
@@ -433,10 +464,10 @@ module apb_regs
     .source_start            (1'b1),
     .source_withdraw         (1'b0),
     .source_data             (status_data),
-    .source_ready            (),
+    .source_ready            (status_load),
     .source_busy             (),
-    .source_acknowledged     (),
-    .source_done             (status_done),
+    .source_acknowledged     (status_acknowledged),
+    .source_done             (),
     .destination_clk         (apb_clk),
     .destination_rst         (apb_rst),
     .destination_acknowledge (1'b1),

@@ -78,6 +78,9 @@ module chest
   chest_cfg_t   cfg;
   logic         config_taken;
   logic         idle;
+  logic         apply_hold;
+  logic         apply_request;
+  logic         apply_disables;
   logic         error_event;
   logic         update_event;
   logic [23:0]  freq_step;
@@ -109,6 +112,9 @@ module chest
     .cfg                   (cfg),
     .config_taken          (config_taken),
     .idle                  (idle),
+    .apply_hold            (apply_hold),
+    .apply_request         (apply_request),
+    .apply_disables        (apply_disables),
     .error_event           (error_event),
     .update_event          (update_event),
     .freq_step             (freq_step),
@@ -150,12 +156,15 @@ module chest
     .rst              (dsp_rst),
     .scan_en          (scan_en),
     .cfg              (cfg),
+    .apply_request    (apply_request),
+    .apply_disables   (apply_disables),
     .s_axis_re_tvalid (s_axis_re_tvalid),
     .s_axis_re_tready (s_axis_re_tready),
     .s_axis_re_tdata  (s_axis_re_tdata),
     .s_axis_re_tuser  (s_axis_re_tuser),
     .s_axis_re_tlast  (s_axis_re_tlast),
     .idle             (idle),
+    .apply_hold       (apply_hold),
     .error_event      (error_event),
     .s1_beat          (s1_beat),
     .s1_tuser         (s1_tuser),

@@ -10,6 +10,8 @@ module re_input
   input  logic        rst,
   input  logic        scan_en,
   input  chest_cfg_t  cfg,
+  input  logic        apply_request,
+  input  logic        apply_disables,
 
   input  logic        s_axis_re_tvalid,
   output logic        s_axis_re_tready,
@@ -18,6 +20,7 @@ module re_input
   input  logic        s_axis_re_tlast,
 
   output logic        idle,
+  output logic        apply_hold,
   output logic        error_event,
 
   output logic        s1_beat,
@@ -52,18 +55,36 @@ module re_input
   logic       accept;
   logic [6:0] quiet_cycles;
   logic       quiet;
+  logic       hold_start;
 
   assign accept = s_axis_re_tvalid & s_axis_re_tready;
   assign quiet  = (quiet_cycles == QUIET_LIMIT);
   assign idle   = quiet;
 
-  // Every state change follows a beat within the quiet count
+  // An apply is taken behind a hold: the hold starts at an idle edge that
+  // accepts no beat, and the apply is taken at the next edge. A beat at the
+  // hold's first edge is the first of a symbol, which then runs whole under
+  // the old configuration and restarts the quiet count. For an apply that
+  // clears ENABLE, tready is low from the hold's first edge, so no beat
+  // meets its take or follows it.
+  assign hold_start = apply_request & quiet & !accept & !apply_hold;
+
+  // Every state change follows a beat within the quiet count, or an apply
+  // request
   clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (accept | !quiet | (s_axis_re_tready != cfg.enable) | rst),
+    .enable  (accept | !quiet | (s_axis_re_tready != cfg.enable) | apply_request | apply_hold | rst),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      apply_hold <= 1'b0;
+    end else begin
+      apply_hold <= hold_start;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // S1 port registers
@@ -73,12 +94,14 @@ module re_input
   logic        s1_tlast;
 
   // The one asynchronous clear besides the synchronizers: no beat is taken
-  // from the cycle in which the synchronized reset asserts.
+  // from the cycle in which the synchronized reset asserts. For an apply that
+  // clears ENABLE, tready is low at the two edges after the hold's start and
+  // then follows the applied ENABLE, which is 0.
   always_ff @(posedge gclk or posedge rst) begin
     if (rst) begin
       s_axis_re_tready <= 1'b0;
     end else begin
-      s_axis_re_tready <= cfg.enable;
+      s_axis_re_tready <= cfg.enable & !(apply_disables & (hold_start | apply_hold));
     end
   end
 

@@ -98,8 +98,8 @@ reason = "four-phase request and acknowledge of the apply, kernel and status han
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.u_apply_channel.destination_data"]
-to     = ["u_apb_regs.cfg"]
-reason = "held configuration, taken only while the synchronized apply request is high and the data has been still since before it rose"
+to     = ["u_apb_regs.cfg", "u_re_input.s_axis_re_tready"]
+reason = "held configuration, taken only while the synchronized apply request is high and the data has been still since before it rose; its ENABLE bit holds tready low only in the two cycles of the take's hold, which the request starts"
 
 [[crossing]]
 scheme = "qualified"
