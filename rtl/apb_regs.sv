@@ -384,10 +384,8 @@ module apb_regs
 
   logic         status_load;
   logic         status_acknowledged;
-  logic         error_cleared;
-  logic         update_cleared;
-  logic         error_cleared_sent;
-  logic         update_cleared_sent;
+  logic [1:0]   count_cleared;
+  logic [1:0]   count_cleared_sent;
 
   // Event counts
   always_ff @(posedge dsp_clk) begin
@@ -410,33 +408,25 @@ module apb_regs
   // count that is not 0 sets the flag again and marks the held word as not
   // carrying it, since that word was loaded before the reset. Power-on
   // clears both.
-  always_ff @(posedge dsp_clk) begin
-    if (power_on_rst) begin
-      error_cleared      <= 1'b0;
-      error_cleared_sent <= 1'b0;
-    end else if (dsp_rst && error_count != 8'd0) begin
-      error_cleared      <= 1'b1;
-      error_cleared_sent <= 1'b0;
-    end else if (status_acknowledged && error_cleared_sent) begin
-      error_cleared      <= 1'b0;
-      error_cleared_sent <= 1'b0;
-    end else if (status_load) begin
-      error_cleared_sent <= error_cleared;
-    end
-  end
+  logic [1:0] count_nonzero;
 
+  assign count_nonzero = {update_count != 8'd0, error_count != 8'd0};
+
+  // Index 0 is ERROR_COUNT, index 1 UPDATE_COUNT
   always_ff @(posedge dsp_clk) begin
-    if (power_on_rst) begin
-      update_cleared      <= 1'b0;
-      update_cleared_sent <= 1'b0;
-    end else if (dsp_rst && update_count != 8'd0) begin
-      update_cleared      <= 1'b1;
-      update_cleared_sent <= 1'b0;
-    end else if (status_acknowledged && update_cleared_sent) begin
-      update_cleared      <= 1'b0;
-      update_cleared_sent <= 1'b0;
-    end else if (status_load) begin
-      update_cleared_sent <= update_cleared;
+    for (int index = 0; index < 2; index++) begin
+      if (power_on_rst) begin
+        count_cleared[index]      <= 1'b0;
+        count_cleared_sent[index] <= 1'b0;
+      end else if (dsp_rst && count_nonzero[index]) begin
+        count_cleared[index]      <= 1'b1;
+        count_cleared_sent[index] <= 1'b0;
+      end else if (status_acknowledged && count_cleared_sent[index]) begin
+        count_cleared[index]      <= 1'b0;
+        count_cleared_sent[index] <= 1'b0;
+      end else if (status_load) begin
+        count_cleared_sent[index] <= count_cleared[index];
+      end
     end
   end
 
@@ -448,8 +438,8 @@ module apb_regs
     status_data.update_count   = update_count;
     status_data.freq_step      = freq_step;
     status_data.time_drift     = time_drift;
-    status_data.error_changed  = error_cleared | (error_count != status_held.error_count);
-    status_data.update_changed = update_cleared | (update_count != status_held.update_count);
+    status_data.error_changed  = count_cleared[0] | (error_count != status_held.error_count);
+    status_data.update_changed = count_cleared[1] | (update_count != status_held.update_count);
   end
 
   // A new word is sent as soon as the previous one has completed
