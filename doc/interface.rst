@@ -80,7 +80,10 @@ around a ``dsp_clk`` reset:
   after a reset can be accepted at E + 4.
 
 An apply that changes ENABLE is taken only while the stream is idle (section
-6), so ``s_axis_re_tready`` never changes inside a symbol because of it.
+6), so ``s_axis_re_tready`` never changes inside a symbol because of it. For
+an apply that clears ENABLE it falls at the edge after an idle edge that
+accepts no beat, so a symbol is either accepted whole or refused from its
+first beat.
 
 ===========
 3 Estimates
@@ -469,9 +472,9 @@ acknowledge has returned to the ``apb_clk`` side.
 
 Software applies between slots and keeps the stream idle from the APPLY write
 until APPLY_PENDING reads 0. If beats arrive meanwhile, the apply is taken in
-the first gap of 64 cycles after the request has crossed, and which gap that is
-depends on the crossing. Every beat is processed whole under either the old or
-the new configuration.
+the first gap of at least 65 cycles without a beat after the request has
+crossed, and which gap that is depends on the crossing. Every beat is
+processed whole under either the old or the new configuration.
 
 An apply empties the DMRS buffer and drops the stored TRS symbol, because the
 new configuration may change N_RB or a comb offset. Estimates are therefore
@@ -521,7 +524,9 @@ LOOP_UPDATE are set when a status word arrives whose count differs from the
 previous word's, and the first word after an ``apb_clk`` reset sets neither.
 A count can advance more than once between two words, which sets the bit once.
 A ``dsp_clk`` reset clears both counts, and the first word after it sets the
-bit of each count that was not 0 before the reset.
+bit of each count that was not 0 before the reset. That bit is set once,
+whatever further ``dsp_clk`` resets cut or follow the words that carry it, and
+only a reset that finds a count not 0 sets it again.
 APPLY_DONE is set when an apply completes. ``irq`` is the OR of IRQ_STATUS and
 IRQ_ENABLE bit by bit, registered, so it follows them one ``apb_clk`` cycle
 later.
@@ -648,8 +653,8 @@ The outcome of configuration traffic against a pending apply is given below.
      - PSLVERR in the first access cycle (section 10.1). KERNEL_CMD takes the
        written value.
    * - Apply while the stream is running
-     - Taken in the first gap of 64 cycles after the request has crossed
-       (section 6).
+     - Taken in the first gap of at least 65 cycles without a beat after the
+       request has crossed (section 6).
    * - Apply while a loop update waits for its commit
      - The apply is taken when the stream is idle, and the update commits at
        the first qualifying symbol start after it.

@@ -488,8 +488,8 @@ class ChestModel:
         self.apply_cycle = None
         self.apply_request_cycle = None
         self.apply_with_beat = False
-        self.hold_cycle = None
-        self.hold_enable = 1
+        self.take_cycle = None
+        self.low_cycles = ()
         self.beats = []
         self.updates = []
 
@@ -614,12 +614,11 @@ class ChestModel:
 
     # tready held low for the take of an apply that clears ENABLE
     def _holding(self):
-        return (self.hold_cycle is not None and self.cycle - self.hold_cycle in (1, 2)
-                and not self.hold_enable)
+        return self.cycle in self.low_cycles
 
     # An apply is taken at the edge after its hold starts, whatever the line
     def _take_held_apply(self):
-        if self.pending_apply is not None and self.hold_cycle == self.cycle - 1:
+        if self.pending_apply is not None and self.take_cycle == self.cycle:
             self._take_apply()
 
     # Apply, taken only while idle, behind a hold that starts at an idle edge
@@ -630,10 +629,10 @@ class ChestModel:
     def _land_apply(self, beat):
         if self.pending_apply is None:
             return
-        if self.hold_cycle == self.cycle - 1:
+        if self.take_cycle == self.cycle:
             self._take_apply()
             return
-        if self.cycle - self.last_activity <= IDLE_CYCLES or beat:
+        if self.take_cycle is not None or self.cycle - self.last_activity <= IDLE_CYCLES or beat:
             return
 
         # tready follows ENABLE, so an apply that clears it needs a fixed
@@ -643,8 +642,9 @@ class ChestModel:
         if disabling and (self.cycle != self.last_activity + IDLE_CYCLES + 1
                           or self.cycle - self.apply_request_cycle < APPLY_LEAD):
             raise ModelError("an apply that clears ENABLE is not held by the stream, so tready has no fixed cycle")
-        self.hold_cycle = self.cycle
-        self.hold_enable = self.pending_apply.enable
+        self.take_cycle = self.cycle + 1
+        if not self.pending_apply.enable:
+            self.low_cycles = (self.cycle + 1, self.cycle + 2)
 
     def _take_apply(self):
 
@@ -656,6 +656,7 @@ class ChestModel:
             raise ModelError("an apply that sets ENABLE comes without a held beat, so tready has no fixed cycle")
         self.config = self.pending_apply
         self.pending_apply = None
+        self.take_cycle = None
 
         # No beat is accepted before an enabling apply lands, so beats after it
         # need no margin
@@ -684,7 +685,8 @@ class ChestModel:
                 break
             beat.lost = True
         self._clear_dsp_state()
-        self.hold_cycle = None
+        self.take_cycle = None
+        self.low_cycles = ()
         self.ready_from = self.cycle + READY_RELEASE
         self.last_activity = self.cycle
 

@@ -95,6 +95,34 @@ PAIR_RESETS   = (2, 6, 55, 1)
 # within 130 ns, which is at most 205 lines at either speed grade.
 REPORT_WAIT = 500
 
+# Applies that clear ENABLE, at the end of kernel_rewrite. Each is sent while
+# a burst of four symbols with gaps of BURST_GAP lines runs, and the first
+# long gap after the burst has each length of APPLY_GAPS before the next
+# symbol. The stream is idle from the 65th edge after a beat, so at 63 and
+# 64 that symbol runs whole and the apply is taken after it, and at 65 and
+# 66 the symbol waits from its first beat.
+APPLY_GAPS   = (63, 64, 65, 66)
+BURST_GAP    = 60
+BURST_SYMBOLS = (0, 1, 3, 5)
+
+# A second dsp_clk reset swept over the transfer of the first status word
+# after a first one, after the applies. At each point TRS symbols 4 and 8
+# and one beat outside a symbol bring both counts to 1, SWEEP_SETTLE idle
+# lines let both changes be reported and cleared, and a reset of SWEEP_FIRST
+# cycles follows. SWEEP_GAPS gives the idle lines between its end and a
+# second reset of SWEEP_SECOND cycles, one cycle a step, from before the
+# first word is loaded to after it has been acknowledged. The next point
+# starts at once: its changes are reported well after the reset pair's.
+SWEEP_GAPS   = range(48, 90)
+SWEEP_FIRST  = 3
+SWEEP_SECOND = 2
+SWEEP_SETTLE = 160
+
+# apb_clk cycles between a sweep's last poll and its closing read of
+# IRQ_STATUS, and the idle lines after its last point
+FINAL_WAIT  = 30
+FINAL_LINES = 700
+
 # Idle lines after a paired TRS symbol, so that the next start falls after
 # its correlation sums are taken but within 64 cycles of its last beat
 UPDATE_GAP = 30
@@ -139,6 +167,29 @@ class Op:
 
 def write(address, data):
     return Op(OP_WRITE, address, 0, data)
+
+
+# The count interrupts of report points, as the model gives them: for each
+# point, a poll until the bits that it sets are all set and a write that
+# clears them. A report that comes twice is then read by the next poll, and
+# the last one is left set for the closing read, which takes the model's
+# bits at the final line after waiting FINAL_WAIT apb_clk cycles. Expanded
+# once the model has run.
+@dataclasses.dataclass
+class ReportPolls:
+    lines:      list = dataclasses.field(default_factory=list)
+    final_line: int = -1
+
+    def expand(self, result):
+        ops = []
+        for bits in self.bits(result):
+            if bits:
+                ops += [poll(model.REG_IRQ_STATUS, bits, bits), write(model.REG_IRQ_STATUS, bits)]
+        final = result.status[self.final_line].interrupts & (IRQ_PROTOCOL | IRQ_LOOP)
+        return ops + [wait(FINAL_WAIT), read(model.REG_IRQ_STATUS, final, mask=IRQ_PROTOCOL | IRQ_LOOP)]
+
+    def bits(self, result):
+        return [result.status[line].interrupts & (IRQ_PROTOCOL | IRQ_LOOP) for line in self.lines]
 
 
 def write_error(address, data):
@@ -218,7 +269,9 @@ def kernel_read(address):
 def list_cycles(ops):
     apb_cycles = 0
     for op in ops:
-        if op.code == OP_POLL:
+        if isinstance(op, ReportPolls):
+            apb_cycles += len(op.lines) * 2 * (POLL_APB_CYCLES + OP_APB_CYCLES)
+        elif op.code == OP_POLL:
             apb_cycles += POLL_APB_CYCLES
         elif op.code in (OP_WAIT, OP_APB_RESET):
             apb_cycles += op.data + 1
@@ -367,6 +420,8 @@ class Case:
         self.pending_apply = None
         self.pending_kernel = None
         self.pending_report = False
+        self.pending_line_apply = None
+        self.pending_point = None
         self.truth = {}
 
     def add(self, line):
@@ -380,6 +435,13 @@ class Case:
             self.pending_apply = None
             self.pending_kernel = None
             self.pending_report = False
+        if self.pending_line_apply is not None:
+            line.apply = self.pending_line_apply
+            self.pending_line_apply = None
+        if self.pending_point is not None:
+            line.report = True
+            self.pending_point.lines.append(len(self.lines))
+            self.pending_point = None
         self.lines.append(line)
 
     def emit(self, lines):
@@ -403,6 +465,20 @@ class Case:
         self.pending_apply = apply
         self.pending_kernel = kernel
         self.pending_report = report
+
+    # An apply sent by an event list that is already running, given to the
+    # model at the next line
+    def apply_next(self, config):
+        self.pending_line_apply = config
+
+    # The next line stands for a settled status word whose count interrupts
+    # the running list reads and clears
+    def report_point(self, polls):
+        self.pending_point = polls
+
+    # Operations added to the last event list, ahead of its end
+    def extend_last_event(self, ops):
+        self.events[-1].ops[-1:-1] = list(ops)
 
     def symbol_lines(self, slot, symbol):
         config = self.stream_config
@@ -974,7 +1050,69 @@ def case_kernel_rewrite(num_taps):
 
     # Counts cleared by lone dsp_clk resets
     count_resets(case)
+
+    # Applies that clear ENABLE while beats flow, and a second reset swept
+    # over the first status word after a first one, run by the last list
+    apply_gaps(case)
+    reset_sweep(case)
     return case
+
+
+# Each apply that clears ENABLE is sent by the last list while a burst runs.
+# The list waits until STATUS shows the stream busy before the first, and
+# sends each later one once the apply before it has enabled the stream
+# again. A waiting symbol's first beat comes with the enabling apply.
+def apply_gaps(case):
+    enabled = case.stream_config
+    disabled = dataclasses.replace(enabled, enable=0)
+    ops = [poll(model.REG_STATUS, STATUS_IDLE, 0)]
+    for slot, gap in enumerate(APPLY_GAPS, start=10):
+        ops += [
+            write(model.REG_CTRL, 0),
+            write(model.REG_APPLY, 1),
+            poll(model.REG_APPLY, 1, 0),
+            read(model.REG_IRQ_STATUS, IRQ_APPLY, mask=IRQ_APPLY),
+            write(model.REG_IRQ_STATUS, IRQ_APPLY),
+            write(model.REG_CTRL, 1),
+            write(model.REG_APPLY, 1),
+            poll(model.REG_APPLY, 1, 0),
+            write(model.REG_IRQ_STATUS, IRQ_APPLY),
+        ]
+        case.apply_next(disabled)
+        for index, symbol in enumerate(BURST_SYMBOLS):
+            if index:
+                case.idle(BURST_GAP)
+            case.symbols(slot, (symbol,))
+        case.idle(gap)
+        if gap > model.IDLE_CYCLES:
+            case.apply_next(enabled)
+            case.symbols(slot, (6,))
+        else:
+            case.symbols(slot, (6,))
+            case.idle(model.IDLE_CYCLES + 2)
+            case.apply_next(enabled)
+            case.symbols(slot, (7,))
+    case.extend_last_event(ops)
+
+
+def reset_sweep(case):
+    polls = ReportPolls()
+    case.idle(SWEEP_SETTLE)
+    for gap in SWEEP_GAPS:
+        case.symbols(14, (4, 8))
+        case.add(case.symbol_lines(14, 6)[3])
+        case.idle(SWEEP_SETTLE - 1)
+        case.report_point(polls)
+        case.idle(1)
+        case.reset(SWEEP_FIRST)
+        case.idle(gap)
+        case.reset(SWEEP_SECOND)
+        case.report_point(polls)
+        case.idle(1)
+    case.idle(FINAL_LINES - 1)
+    polls.final_line = len(case.lines)
+    case.idle(1)
+    case.extend_last_event([polls])
 
 
 # STATUS and the count interrupts, which the model gives for the words since
@@ -1119,10 +1257,12 @@ def write_case(case, result, folder):
     with open(folder / "events.hex", "w") as handle:
         for event in case.events:
             status = None
-            if any(callable(op.data) for op in event.ops):
+            if any(not isinstance(op, ReportPolls) and callable(op.data) for op in event.ops):
                 status = settled_status(case, result, event.line)
             for op in event.ops:
-                handle.write(f"{op.encode(status):024X}\n")
+                expanded = op.expand(result) if isinstance(op, ReportPolls) else [op]
+                for each in expanded:
+                    handle.write(f"{each.encode(status):024X}\n")
         if not case.events:
             handle.write(f"{end().encode():024X}\n")
 

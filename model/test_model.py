@@ -204,11 +204,13 @@ class CaseTest(unittest.TestCase):
         with self.assertRaises(model.ModelError):
             gen_cases.run_case(case)
 
-    # REVISION is reached by kernel_rewrite alone
+    # REVISION is reached by kernel_rewrite alone. Report polls reach only
+    # IRQ_STATUS.
     def test_revision_access(self):
         for name, make_case in gen_cases.CASES.items():
-            case = make_case(model.NUM_TAPS)
-            ops = case.setup + [op for event in case.events for op in event.ops]
+            case, result = gen_cases.build(name)
+            ops = case.setup + [each for event in case.events for op in event.ops
+                                for each in (op.expand(result) if isinstance(op, gen_cases.ReportPolls) else [op])]
             revision = [(op.code, op.mask, op.data) for op in ops if op.address == model.REG_REVISION]
             if name != "kernel_rewrite":
                 self.assertEqual(revision, [], name)
@@ -362,6 +364,33 @@ class CountReportTest(unittest.TestCase):
         both = protocol | model.IRQ_LOOP_UPDATE
         self.assertEqual([(status.error_count, status.update_count, status.interrupts) for status in reports],
                          [(0, 0, both)] + [(0, 0, protocol)] * 3 + [(1, 0, both), (1, 1, both), (0, 0, both)])
+        self.assertLess(len(case.lines), gen_cases.BENCH_DEPTH)
+
+    # The sweep at the end of kernel_rewrite: each point reports both counts
+    # for their change and again for the reset pair, and nothing is left at
+    # the closing read
+    def test_kernel_rewrite_reset_sweep(self):
+        case, result = gen_cases.build("kernel_rewrite")
+        polls = case.events[-1].ops[-2]
+        self.assertIsInstance(polls, gen_cases.ReportPolls)
+        both = model.IRQ_PROTOCOL_ERROR | model.IRQ_LOOP_UPDATE
+        self.assertEqual(polls.bits(result), [both] * (2 * len(gen_cases.SWEEP_GAPS)))
+        self.assertEqual(result.status[polls.final_line].interrupts, 0)
+        self.assertEqual(polls.expand(result)[-1].data, 0)
+
+    # The applies that clear ENABLE at the end of kernel_rewrite: the symbol
+    # after a gap of 63 or 64 cycles runs whole, and one after 65 or 66
+    # cycles waits from its first beat, which tready refuses
+    def test_kernel_rewrite_apply_gaps(self):
+        case, result = gen_cases.build("kernel_rewrite")
+        for slot, gap in enumerate(gen_cases.APPLY_GAPS, start=10):
+            first = [index for index, line in enumerate(case.lines)
+                     if index > case.events[-1].line and line.valid
+                     and line.user == gen_cases.tuser(slot, 6, 0)][0]
+            self.assertTrue(all(case.lines[first - 1 - index].valid == 0 for index in range(gap)))
+            self.assertTrue(case.lines[first - 1 - gap].valid)
+            self.assertEqual(result.ready[first], int(gap <= model.IDLE_CYCLES))
+            self.assertEqual(case.lines[first].apply is not None, gap > model.IDLE_CYCLES)
         self.assertLess(len(case.lines), gen_cases.BENCH_DEPTH)
 
 
