@@ -68,9 +68,10 @@ beat. The block checks this order but never stalls on it, and every departure
 from it is a protocol error (Cornwallite-CHEST Specification, section 7).
 
 ``s_axis_re_tready`` is a register. It is high whenever the applied ENABLE is 1
-and the ``dsp_clk`` logic is out of reset, so the block never back-pressures a
-running stream. It is low in every other cycle, with the following timing
-around a ``dsp_clk`` reset:
+and the ``dsp_clk`` logic is out of reset, except at the two edges after an
+apply that clears ENABLE starts its hold (below), so the block never
+back-pressures a running stream. It is low in every other cycle, with the
+following timing around a ``dsp_clk`` reset:
 
 * It falls within the cycle in which ``dsp_rst_n`` falls, so no beat is
   accepted at the first rising edge at which ``dsp_rst_n`` is low.
@@ -81,9 +82,13 @@ around a ``dsp_clk`` reset:
 
 An apply that changes ENABLE is taken only while the stream is idle (section
 6), so ``s_axis_re_tready`` never changes inside a symbol because of it. For
-an apply that clears ENABLE it falls at the edge after an idle edge that
-accepts no beat, so a symbol is either accepted whole or refused from its
-first beat.
+an apply that clears ENABLE the ``dsp_clk`` side starts a hold at an idle edge
+H that accepts no beat and takes the apply at H + 1, and
+``s_axis_re_tready`` is low at H + 1 and H + 2 and stays low after them, so a
+symbol is either accepted whole or refused from its first beat. If an
+``apb_clk`` reset has withdrawn the request by H + 1, the apply is not taken,
+and ``s_axis_re_tready`` is high again from H + 3, outside a symbol
+(Cornwallite-CHEST Specification, section 8.4).
 
 ===========
 3 Estimates

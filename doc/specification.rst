@@ -933,19 +933,21 @@ is when no beat has been accepted in the last 64 cycles. It is idle from the
 64th rising edge after the one that accepted the last beat. Once an apply's
 request has crossed, the input stage starts a hold at the first idle edge H
 that accepts no beat, and the apply is taken at edge H + 1. A beat accepted at
-an idle edge restarts the count, so a symbol that starts there runs whole
-under the old configuration and the hold waits for the next gap. A beat
-accepted at H + 1 is processed under the new configuration. For an apply that
-clears ENABLE, ``s_axis_re_tready`` is low at H + 1 and H + 2 and then follows
-the applied ENABLE, so no beat meets the take or follows it, and a symbol
-whose first beat is offered from H + 1 waits from that beat. For any other
-apply ``s_axis_re_tready`` follows the new ENABLE from H + 3. The idle counter
-is cleared by a ``dsp_clk`` reset, so the block is not idle until 64 cycles
-after the reset ends. 64 cycles exceed L, so no beat is in flight when the
-configuration changes. By then a loop update
-in progress has read the configuration fields it uses, and its filters are
-final no later than the cycle in which the new configuration takes effect
-(section 5.4). Software applies between slots.
+an idle edge restarts the count, so a symbol that starts there runs whole under
+the old configuration and the hold waits for the next gap. A beat accepted at H
++ 1 is processed under the new configuration. For an apply that clears ENABLE,
+``s_axis_re_tready`` is low at H + 1 and H + 2 and then follows the applied
+ENABLE, so no beat meets the take or follows it, and a symbol whose first beat
+is offered from H + 1 waits from that beat. For any other apply
+``s_axis_re_tready`` follows the new ENABLE from H + 3. A hold whose request an
+``apb_clk`` reset has withdrawn by H + 1 ends without a take, and
+``s_axis_re_tready`` follows the applied ENABLE again from H + 3. The idle
+counter is cleared by a ``dsp_clk`` reset, so the block is not idle until 64
+cycles after the reset ends. 64 cycles exceed L, so no beat is in flight when
+the configuration changes. By then a loop update in progress has read the
+configuration fields it uses, and its filters are final no later than the cycle
+in which the new configuration takes effect (section 5.4). Software applies
+between slots.
 
 The effect of an apply on the ``dsp_clk`` state is given below. A new
 configuration may change N_RB or a comb offset, so the stored pilots no longer

@@ -100,6 +100,15 @@ E21    258d111   ECO on F14, 3 rounds   +1.1       0            +15.0     n/a   
 S33    258d111   chest on E21, 889 ps   +57.1      0            +15.0     n/a         0       13,084       f14_release_run_1_3.rst
 S34    258d111   chest_1g2 on E21       +1.1       0            +15.0     n/a         0       13,084       f14_release_run_1_3.rst
 D4     258d111   DRC, 43 seeds on E21   n/a        n/a          n/a       n/a         0       n/a          f14_release_run_1_3.rst
+F15    e0efead   GDS, count and apply   +24.6      0            n/a       0           0       12,933       e23_count_report_and_apply_hold.rst
+E22    e0efead   ECO on F15, stopped    n/a        n/a          n/a       n/a         n/a     n/a          e23_count_report_and_apply_hold.rst
+E23    8e4cb5e   ECO on F15, 2 rounds   +0.3       0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
+S35    8e4cb5e   chest on E23, 889 ps   +56.3      0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
+S36    8e4cb5e   chest_1g2 on E23       +0.3       0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
+B7     8e4cb5e   power on E23, grades   n/a        n/a          n/a       n/a         n/a     12,976       e23_count_report_and_apply_hold.rst
+S37    8e4cb5e   chest on E23, 889 ps   +56.3      0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
+S38    8e4cb5e   chest_1g2 on E23       +0.3       0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
+D5     8e4cb5e   DRC, 6 seeds on E23    n/a        n/a          n/a       n/a         0       n/a          e23_count_report_and_apply_hold.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -181,3 +190,13 @@ sign-off configurations side by side, with the commands of ``make
 signoff``. F14's slack is the flow's own final report at 833 ps, E21's
 slack that of S34 and its hold that of S33. D4 ran the sign-off DRC alone
 on E21 over the 43 seeds of D3.
+
+F15's slack is the flow's own final report at 833 ps, and its area the
+design area of that report. E22 stopped at the clock balance of its first
+round, before any edit. E23's slack is that of S36 at 833 ps and its hold
+that of S35, and its area the design area of its final report. S35 and S36
+are ``signoff run --record`` of ``chest`` and ``chest_1g2`` on E23, and S37
+and S38 the same without ``--record``, all in the working checkout at
+8e4cb5e with F15's and E23's results. B7 ran ``make power-breakdown
+idle-power`` on E23 at 889 ps and at 833 ps. D5 ran the sign-off DRC alone
+on E23 with the first six seeds of D3's list.
