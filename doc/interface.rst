@@ -82,8 +82,9 @@ following timing around a ``dsp_clk`` reset:
 
 An apply that changes ENABLE is taken only while the stream is idle (section
 6), so ``s_axis_re_tready`` never changes inside a symbol because of it. For
-an apply that clears ENABLE the ``dsp_clk`` side starts a hold at an idle edge
-H that accepts no beat and takes the apply at H + 1, and
+an apply that clears ENABLE the ``dsp_clk`` side starts a hold at an edge H
+that accepts no beat, the 64th after the last accepted beat or a later one,
+and takes the apply at H + 1, and
 ``s_axis_re_tready`` is low at H + 1 and H + 2 and stays low after them, so a
 symbol is either accepted whole or refused from its first beat. If an
 ``apb_clk`` reset has withdrawn the request by H + 1, the apply is not taken,
@@ -477,8 +478,8 @@ acknowledge has returned to the ``apb_clk`` side.
 
 Software applies between slots and keeps the stream idle from the APPLY write
 until APPLY_PENDING reads 0. If beats arrive meanwhile, the apply is taken in
-the first gap of at least 65 cycles without a beat after the request has
-crossed, and which gap that is depends on the crossing. Every beat is
+the first gap of 64 cycles after the request has crossed, and which gap that is
+depends on the crossing. Every beat is
 processed whole under either the old or the new configuration.
 
 An apply empties the DMRS buffer and drops the stored TRS symbol, because the
@@ -658,8 +659,8 @@ The outcome of configuration traffic against a pending apply is given below.
      - PSLVERR in the first access cycle (section 10.1). KERNEL_CMD takes the
        written value.
    * - Apply while the stream is running
-     - Taken in the first gap of at least 65 cycles without a beat after the
-       request has crossed (section 6).
+     - Taken in the first gap of 64 cycles after the request has crossed
+       (section 6).
    * - Apply while a loop update waits for its commit
      - The apply is taken when the stream is idle, and the update commits at
        the first qualifying symbol start after it.

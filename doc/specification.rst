@@ -931,11 +931,14 @@ captures the previous transfer.
 The ``dsp_clk`` side takes the held configuration only when it is idle, which
 is when no beat has been accepted in the last 64 cycles. It is idle from the
 64th rising edge after the one that accepted the last beat. Once an apply's
-request has crossed, the input stage starts a hold at the first idle edge H
-that accepts no beat, and the apply is taken at edge H + 1. A beat accepted at
-an idle edge restarts the count, so a symbol that starts there runs whole under
-the old configuration and the hold waits for the next gap. A beat accepted at H
-+ 1 is processed under the new configuration. For an apply that clears ENABLE,
+request has crossed, the input stage starts a hold at the first edge H that
+accepts no beat, from the 64th edge after the one that accepted the last beat
+on, and the apply is taken at edge H + 1, when the block is idle. The first
+take after a beat is therefore at the edge after the 64th edge without a beat.
+A beat accepted at the 64th edge or later restarts the count, so a symbol that
+starts there runs whole under the old configuration and the hold waits for the
+next gap. A beat accepted at H + 1 is processed under the new configuration.
+For an apply that clears ENABLE,
 ``s_axis_re_tready`` is low at H + 1 and H + 2 and then follows the applied
 ENABLE, so no beat meets the take or follows it, and a symbol whose first beat
 is offered from H + 1 waits from that beat. For any other apply

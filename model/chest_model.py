@@ -621,9 +621,10 @@ class ChestModel:
         if self.pending_apply is not None and self.take_cycle == self.cycle:
             self._take_apply()
 
-    # Apply, taken only while idle, behind a hold that starts at an idle edge
-    # that accepts no beat; the apply is taken at the next edge. A beat at the
-    # hold's edge is a symbol's first, which then runs under the old
+    # Apply, taken only while idle, behind a hold that starts at an edge that
+    # accepts no beat, from the 64th edge after the last accepted beat on; the
+    # apply is taken at the next edge, when the block is idle. A beat at such
+    # an edge is a symbol's first, which then runs under the old
     # configuration. For an apply that clears ENABLE the hold keeps tready
     # low at the two edges after its start.
     def _land_apply(self, beat):
@@ -632,14 +633,14 @@ class ChestModel:
         if self.take_cycle == self.cycle:
             self._take_apply()
             return
-        if self.take_cycle is not None or self.cycle - self.last_activity <= IDLE_CYCLES or beat:
+        if self.take_cycle is not None or self.cycle - self.last_activity < IDLE_CYCLES or beat:
             return
 
         # tready follows ENABLE, so an apply that clears it needs a fixed
         # cycle. It must be requested well before the stream's gap, so that
         # the idle count and not the crossing sets the cycle of its hold.
         disabling = self.config.enable and not self.pending_apply.enable
-        if disabling and (self.cycle != self.last_activity + IDLE_CYCLES + 1
+        if disabling and (self.cycle != self.last_activity + IDLE_CYCLES
                           or self.cycle - self.apply_request_cycle < APPLY_LEAD):
             raise ModelError("an apply that clears ENABLE is not held by the stream, so tready has no fixed cycle")
         self.take_cycle = self.cycle + 1

@@ -98,9 +98,9 @@ REPORT_WAIT = 500
 # Applies that clear ENABLE, at the end of kernel_rewrite. Each is sent while
 # a burst of four symbols with gaps of BURST_GAP lines runs, and the first
 # long gap after the burst has each length of APPLY_GAPS before the next
-# symbol. The stream is idle from the 65th edge after a beat, so at 63 and
-# 64 that symbol runs whole and the apply is taken after it, and at 65 and
-# 66 the symbol waits from its first beat.
+# symbol. An apply's hold can start from the 64th edge after a beat, so at
+# 63 that symbol runs whole and the apply is taken after it, and at 64, 65
+# and 66 the symbol waits from its first beat.
 APPLY_GAPS   = (63, 64, 65, 66)
 BURST_GAP    = 60
 BURST_SYMBOLS = (0, 1, 3, 5)
@@ -1084,7 +1084,7 @@ def apply_gaps(case):
                 case.idle(BURST_GAP)
             case.symbols(slot, (symbol,))
         case.idle(gap)
-        if gap > model.IDLE_CYCLES:
+        if gap >= model.IDLE_CYCLES:
             case.apply_next(enabled)
             case.symbols(slot, (6,))
         else:

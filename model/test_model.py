@@ -251,12 +251,13 @@ class ApplyRuleTest(unittest.TestCase):
         lines[8 * 72 - 100].apply = None
         lines[100].apply = model.Config(enable=0, n_rb=6)
         result = self.run_lines(config, lines)
-        hold = 8 * 72 - 1 + model.IDLE_CYCLES + 1
+        hold = 8 * 72 - 1 + model.IDLE_CYCLES
         self.assertEqual(result.ready[hold], 1)
         self.assertEqual(result.ready[hold + 1], 0)
 
-    # The first beat of a symbol at the first idle edge keeps the symbol
-    # whole; one edge later the symbol is refused from its first beat
+    # The first beat of a symbol at the 64th edge after the last beat keeps
+    # the symbol whole; one edge later the symbol is refused from its first
+    # beat
     def test_disabling_apply_meets_a_symbol_start(self):
         config = model.Config(enable=1, n_rb=6)
 
@@ -264,7 +265,7 @@ class ApplyRuleTest(unittest.TestCase):
             return [model.Line(valid=1, user=gen_cases.tuser(0, number, subcarrier), last=int(subcarrier == 71))
                     for subcarrier in range(72)]
 
-        for gap, whole in ((63, True), (64, True), (65, False), (66, False)):
+        for gap, whole in ((62, True), (63, True), (64, False), (65, False)):
             lines = [line for number in range(7) for line in symbol(number)]
             lines[100].apply = model.Config(enable=0, n_rb=6)
             lines += [model.Line() for _ in range(gap)]
@@ -274,7 +275,7 @@ class ApplyRuleTest(unittest.TestCase):
                 result = self.run_lines(config, lines)
                 self.assertEqual(result.ready[start:start + 72], [1] * 72)
                 self.assertEqual(len(result.beats), 8 * 72)
-                hold = start + 71 + model.IDLE_CYCLES + 1
+                hold = start + 71 + model.IDLE_CYCLES
                 self.assertEqual(result.ready[hold:hold + 3], [1, 0, 0])
             else:
                 lines[start].apply = config
@@ -379,7 +380,7 @@ class CountReportTest(unittest.TestCase):
         self.assertEqual(polls.expand(result)[-1].data, 0)
 
     # The applies that clear ENABLE at the end of kernel_rewrite: the symbol
-    # after a gap of 63 or 64 cycles runs whole, and one after 65 or 66
+    # after a gap of 63 cycles runs whole, and one after 64, 65 or 66
     # cycles waits from its first beat, which tready refuses
     def test_kernel_rewrite_apply_gaps(self):
         case, result = gen_cases.build("kernel_rewrite")
@@ -389,8 +390,8 @@ class CountReportTest(unittest.TestCase):
                      and line.user == gen_cases.tuser(slot, 6, 0)][0]
             self.assertTrue(all(case.lines[first - 1 - index].valid == 0 for index in range(gap)))
             self.assertTrue(case.lines[first - 1 - gap].valid)
-            self.assertEqual(result.ready[first], int(gap <= model.IDLE_CYCLES))
-            self.assertEqual(case.lines[first].apply is not None, gap > model.IDLE_CYCLES)
+            self.assertEqual(result.ready[first], int(gap < model.IDLE_CYCLES))
+            self.assertEqual(case.lines[first].apply is not None, gap >= model.IDLE_CYCLES)
         self.assertLess(len(case.lines), gen_cases.BENCH_DEPTH)
 
 

@@ -350,9 +350,9 @@ module apb_regs
   // applied configuration.
   logic applied_clk;
 
-  // Taken at the edge after the input stage's hold has started, at an idle
-  // edge that accepted no beat. The input stage holds tready low for an
-  // apply that clears ENABLE.
+  // Taken at the edge after the input stage's hold has started, at an edge
+  // that accepted no beat, from the 64th after the last accepted beat on.
+  // The input stage holds tready low for an apply that clears ENABLE.
   assign apply_disables = !apply_received.enable;
   assign apply_take     = apply_request & apply_hold;
   assign config_taken   = apply_take;

@@ -55,19 +55,22 @@ module re_input
   logic       accept;
   logic [6:0] quiet_cycles;
   logic       quiet;
+  logic       near_quiet;
   logic       hold_start;
 
-  assign accept = s_axis_re_tvalid & s_axis_re_tready;
-  assign quiet  = (quiet_cycles == QUIET_LIMIT);
-  assign idle   = quiet;
+  assign accept     = s_axis_re_tvalid & s_axis_re_tready;
+  assign quiet      = (quiet_cycles == QUIET_LIMIT);
+  assign near_quiet = (quiet_cycles == QUIET_LIMIT - 7'd1);
+  assign idle       = quiet;
 
-  // An apply is taken behind a hold: the hold starts at an idle edge that
-  // accepts no beat, and the apply is taken at the next edge. A beat at the
-  // hold's first edge is the first of a symbol, which then runs whole under
-  // the old configuration and restarts the quiet count. For an apply that
-  // clears ENABLE, tready is low from the hold's first edge, so no beat
-  // meets its take or follows it.
-  assign hold_start = apply_request & quiet & !accept & !apply_hold;
+  // An apply is taken behind a hold: the hold starts at an edge that accepts
+  // no beat, from the 64th edge after the last accepted beat on, and the
+  // apply is taken at the next edge, when the block is idle. A beat accepted
+  // at the 64th edge or later is the first of a symbol, which then runs whole
+  // under the old configuration and restarts the quiet count. For an apply
+  // that clears ENABLE, tready is low at the two edges after the hold's
+  // start, so no beat meets its take or follows it.
+  assign hold_start = apply_request & (quiet | near_quiet) & !accept & !apply_hold;
 
   // Every state change follows a beat within the quiet count, or an apply
   // request
