@@ -37,6 +37,13 @@ if {$::eco_round < $::eco_rounds} {
 # 44-load net in u_pilot_window at up to 324 ps at FF (run S5).
 set ::env(SLEW_MARGIN) 20
 repair_design_helper
+
+# Setup is repaired to 3 ps past zero. The repairs time the nets that they
+# create on estimates, and the reroute moves the slack of a repaired path
+# by about a picosecond: run E24 repaired 23 endpoints at 833 ps in its
+# third round and ended with one at -0.77 ps (sign-off run S40), where E23
+# had ended at +0.3 ps. The rounds still count a failing endpoint at 0.
+set ::env(SETUP_SLACK_MARGIN) 3
 repair_timing_helper -setup
 repair_timing_helper -hold
 
