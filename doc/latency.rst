@@ -20,10 +20,11 @@ The figures of the delay line are listed below.
 =================================  ============================  ===============================
 Figure                             Value                         Run or source
 =================================  ============================  ===============================
-L                                  24 ``dsp_clk`` cycles         sign-off runs S15 and S17
+L                                  24 ``dsp_clk`` cycles         sign-off runs S41 and S42
 Time at 889 ps                     21.336 ns                     L × period
-``NUM_TAPS``                       6, fixed in this release      RTL at freeze (9587f13)
-ID register, LATENCY field [15:8]  24 (ID reads 0xC4E51806)      sign-off runs S15 and S17
+Time at 833 ps                     19.992 ns                     L × period
+``NUM_TAPS``                       6, fixed in this release      RTL of release 1.3 (a3b4f5e)
+ID register, LATENCY field [15:8]  24 (ID reads 0xC4E51806)      sign-off runs S41 and S42
 Specification's limit              32 cycles
 =================================  ============================  ===============================
 
@@ -78,13 +79,15 @@ edge that samples its estimate. Any beat whose count differs from L fails the
 run. The sign-off bench check takes the largest and smallest counts over all
 runs and requires at most 32 and a spread of 0.
 
-The runs below are the bench check of sign-off run S15 (``signoff run`` on
-run E9 of commit 4ba16da), on the RTL frozen at 9587f13. S15 reported a
-latency of 24 cycles, a spread of 0 and a symbol spacing of 1,272 cycles,
-and sign-off run S17 of the release run (commit cfcdb3a, E10) the same.
-Release 1.0's run S9 gave the same figures for the first eleven runs. The
-held kernel words of release 1.1 serve a beat in the same cycle as a read of
-the kernel memory, so they leave L unchanged.
+The runs below are the bench check of sign-off run S41 (``signoff run`` of
+``signoff/chest.toml`` on run E25 of release 1.3, RTL of a3b4f5e), at
+889 ps. S41 reported a latency of 24 cycles, a spread of 0 and a symbol
+spacing of 1,272 cycles, and S42, the run of ``signoff/chest_1g2.toml``
+on the same database, the same. Earlier releases gave the same figures for
+the runs that they had: S15 and S17 (release 1.1), S24 (release 1.2) and
+release 1.0's run S9 for the first eleven runs. The held kernel words of
+release 1.1 serve a beat in the same cycle as a read of the kernel memory,
+so they leave L unchanged.
 
 ===================  ===========  ======  ================  ======
 Testbench run        Subcarriers  Beats   Latency (cycles)  Result
@@ -99,21 +102,20 @@ Testbench run        Subcarriers  Beats   Latency (cycles)  Result
 ``apply_pending``    288          2,016   24 to 24          pass
 ``protocol_errors``  72           1,149   24 to 24          pass
 ``small_symbol``     72           576     24 to 24          pass
-``kernel_rewrite``   72           2,222   24 to 24          pass
+``kernel_rewrite``   72           9,824   24 to 24          pass
 ``kernel_access``                 0       not measured      pass
-All runs             72 to 1,272  44,278  24 to 24          pass
+All runs             72 to 1,272  51,880  24 to 24          pass
 ===================  ===========  ======  ================  ======
 
 The runs cover DMRS, TRS and data symbols in slots 0 to 7 and 17, with both
 resets, applies and protocol errors in mid-traffic. ``kernel_access`` keeps
 the estimator disabled and accepts no beat. ``kernel_rewrite`` rewrites
-kernel words and changes DELAY_CLASS between enabled periods. S15 also passed
-the same runs on the synthesized netlist and on the final netlist of E9, each
+kernel words and changes DELAY_CLASS between enabled periods; its second
+part resets ``dsp_clk`` alone just after each count has changed, and its
+third part sends applies that clear ENABLE while bursts run and sweeps a
+second ``dsp_clk`` reset over the first status word. S41 also passed the
+same runs on the synthesized netlist and on the final netlist of E25, each
 from four start states.
-
-The row of ``kernel_rewrite``, whose second part resets ``dsp_clk`` alone
-just after each count has changed, comes from a bench check on the RTL of
-commit 7023f0c outside the recorded sign-off runs, and the totals include it.
 
 Release 1.2 adds the REVISION register and spare cells, and no stage of the
 estimate path changed. Sign-off run S24, of the release run of commit
