@@ -141,3 +141,35 @@ Slot energy at 15 kHz                  1,618.1 nJ  1,656.3 nJ
 
 The leakage at TT is 0.028 mW from 14,708 LVT cells, 0.005 mW from 53,765
 RVT cells and 0.004 mW from 441 SLVT cells.
+
+Release runs
+============
+
+Commit 6082695 adds S41's and S42's figures and changes no flow input. In
+the same clone, after ``git pull`` to 6082695, ``make eco THREADS=8`` ran
+no stage, since every stage's inputs kept their content. S43 (``chest``)
+and S44 (``chest_1g2``) are ``signoff run --release`` there, side by side:
+both gave SIGNOFF PASS with 29 checks, ``record`` among them (18 of 18
+figures within 2% of ``runs/signoff.csv``), with frozen, antenna, rebuilt,
+levels and faults not applicable, and nothing open. Their figures equal
+S41's and S42's: setup +59.0 ps and +3.0 ps at SS, hold +15.0 ps at FF,
+workload power 39.40 and 40.36 mW.
+
+D6 ran the sign-off DRC alone on E25 (``signoff run signoff/chest.toml
+--only drc --seed N -j 2``) with seeds 52 and 45 of D3's list, beside S43
+and S44. Each gave ``drc`` PASS with 0 violations, the stock markers being
+those of the rules that the command does not judge. ``scripts/drc_windows.py``
+over S43's folder and D6's two places 147 of the die's 261 windows, so 114
+are not shown as checked on E25.
+
+====  =======  =====  ==========  =====  =============  ===========
+Draw  Windows  Union  Violations  Stock  drc, verdict   Time
+====  =======  =====  ==========  =====  =============  ===========
+S43   69       69     0           42827  pass, PASS     14 min 54 s
+52    69       115    0           42038  pass, PARTIAL  18 min 13 s
+45    69       147    0           42559  pass, PARTIAL  18 min 23 s
+====  =======  =====  ==========  =====  =============  ===========
+
+Not run on E25: the metal-only ECO test (``eco/revision_m1``, which runs
+at release 1.2's commit 2798981), ``scripts/clock_domains.tcl``, and the
+other DRC seeds of D4.

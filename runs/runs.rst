@@ -109,6 +109,15 @@ B7     8e4cb5e   power on E23, grades   n/a        n/a          n/a       n/a   
 S37    8e4cb5e   chest on E23, 889 ps   +56.3      0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
 S38    8e4cb5e   chest_1g2 on E23       +0.3       0            +13.2     n/a         0       12,976       e23_count_report_and_apply_hold.rst
 D5     8e4cb5e   DRC, 6 seeds on E23    n/a        n/a          n/a       n/a         0       n/a          e23_count_report_and_apply_hold.rst
+F16    a3b4f5e   GDS, apply at 64       +2.6       0            n/a       0           0       12,935       e25_apply_gap_64.rst
+E24    a3b4f5e   ECO on F16, 3 rounds   -0.8       -0.8         n/a       n/a         0       n/a          e25_apply_gap_64.rst
+E25    9602ad5   ECO on F16, 3 rounds   +3.0       0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
+S41    9602ad5   chest on E25, 889 ps   +59.0      0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
+S42    9602ad5   chest_1g2 on E25       +3.0       0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
+B8     9602ad5   power on E25, grades   n/a        n/a          n/a       n/a         n/a     13,016       e25_apply_gap_64.rst
+S43    6082695   chest on E25, release  +59.0      0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
+S44    6082695   chest_1g2, release     +3.0       0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
+D6     6082695   DRC, 2 seeds on E25    n/a        n/a          n/a       n/a         0       n/a          e25_apply_gap_64.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -200,3 +209,17 @@ and S38 the same without ``--record``, all in the working checkout at
 8e4cb5e with F15's and E23's results. B7 ran ``make power-breakdown
 idle-power`` on E23 at 889 ps and at 833 ps. D5 ran the sign-off DRC alone
 on E23 with the first six seeds of D3's list.
+
+F16, E24, E25 and the runs on E25 ran on a fresh clone with an empty
+``build/``. F16's slack is the flow's own final report at 833 ps, and its
+area the design area of that report. E24's slack is its own final report
+at 833 ps, where sign-off run S40 failed by the same 0.77 ps; S39 and S40,
+``--record`` runs on E24, were stopped and wrote nothing. E25 is the ECO
+stage of 9602ad5 on F16, after ``git pull`` in the same clone. E25's slack
+is that of S42 at 833 ps and its hold that of S41, and its area the design
+area of its final report. S41 and S42 are ``signoff run --record`` of
+``chest`` and ``chest_1g2`` on E25 at 9602ad5; S43 and S44 ``signoff run
+--release`` at 6082695, which commits S41's and S42's figures and changes no
+flow input, so ``make eco`` there ran no stage. B8 ran ``make
+power-breakdown idle-power`` on E25 at 889 ps and at 833 ps. D6 ran the
+sign-off DRC alone on E25 with seeds 52 and 45.

@@ -10,35 +10,36 @@ the ASAP7 kit at 1.125 GHz (889 ps) on `dsp_clk`, with an APB register file
 on the asynchronous 100 MHz `apb_clk`, five SRAM macros and an L-shaped
 outline whose upper-right quarter is left to the FFT engine's buffer SRAMs.
 
-![Routed layout of release 1.3's base after the ECO stage, run E23; spare clusters in green](runs/e23_final.png)
+![Routed layout of release 1.3 after the ECO stage, run E25; spare clusters in green](runs/e25_final.png)
 
 ## Releases
 
 Release 1.3 is a 1.2 GHz (833 ps) speed grade of the same block, on one
-database with the 1.125 GHz grade, and is in progress. Each grade has its
-own sign-off configuration (`signoff/chest.toml` at 889 ps,
-`signoff/chest_1g2.toml` at 833 ps). The flow implements 833 ps, and the
-ECO stage balances the clock tree's gating domains on the routed database
-to within 4 ps of release 1.2's mean arrival. Its RTL is that of commit
-e0efead: a count that a lone `dsp_clk` reset clears while not 0 is
-reported once, whatever further resets cut the words that carry it, and
-every apply is taken behind a hold, so that one that clears ENABLE never
-changes `s_axis_re_tready` inside a symbol (Specification, section 8.4).
-F15 is the flow of that RTL from an empty `build/`, on 8 threads in 56
-minutes, and E23 the ECO stage on it at commit 8e4cb5e, two rounds in 33
-minutes (`runs/e23_count_report_and_apply_hold.rst`). On E23 both
-configurations gave SIGNOFF PASS in the working checkout at 8e4cb5e:
-S35 and S36 with `--record`, 28 checks each (setup +56.3 ps at SS at
-889 ps and +0.3 ps at 833 ps, hold +13.2 ps at FF), whose figures
-`runs/signoff.csv` holds, and then S37 and S38 with 29 checks each,
-`record` among them. The own checks passed, and `make handoff` built the
-views of both grades on E23 with every read-back passing. No `--release`
-run was made, the layout was not rebuilt on a clean checkout, and the
-open items are listed under Closed and open below. Release 1.2 stays the
-signed-off release. The budget that set the 1.3 changes is recorded in
-`runs/a1_budget_833.rst`.
+database with the 1.125 GHz grade. Each grade has its own sign-off
+configuration (`signoff/chest.toml` at 889 ps, `signoff/chest_1g2.toml` at
+833 ps). The flow implements 833 ps, and the ECO stage balances the clock
+tree's gating domains on the routed database to within 4 ps of release
+1.2's mean arrival. Its RTL is that of commit a3b4f5e: a count that a lone
+`dsp_clk` reset clears while not 0 is reported once, whatever further
+resets cut the words that carry it, and every apply is taken behind a hold,
+at the earliest at the edge after the 64th beat-free edge, as release 1.2
+states, so that
+one that clears ENABLE never changes `s_axis_re_tready` inside a symbol
+(Specification, section 8.4). F16 is the flow of that RTL on a fresh clone
+with an empty `build/`, on 8 threads in 71 minutes, and E25 the ECO stage
+of commit 9602ad5 on it in the same clone, three rounds in 54 minutes
+(`runs/e25_apply_gap_64.rst`). On E25 both configurations gave SIGNOFF
+PASS with `--record` (S41 and S42, 28 checks each: setup +59.0 ps at SS at
+889 ps and +3.0 ps at 833 ps, hold +15.0 ps at FF), whose figures
+`runs/signoff.csv` holds, the own checks passed, and `make handoff` built
+the views of both grades with every read-back passing. Commit 6082695 adds those
+figures and changes no flow input, and is release 1.3: in the same clone
+at 6082695, `make eco` ran no stage, and `signoff run --release` of both
+configurations (S43 and S44) passed the release bars with nothing open
+(SIGNOFF PASS, 29 checks each, `record` among them).
+The budget that set the 1.3 changes is recorded in `runs/a1_budget_833.rst`.
 
-Release 1.2 is commit 2798981 and is the signed-off release
+Release 1.2 is commit 2798981 and was signed off by its own release run
 (`runs/s22_release_1_2.rst`). It makes the block ready for metal-only ECOs
 at the same function, as a drop-in for 1.1: the same ports, pins, outline,
 latency of 24 cycles and hand-off views, with its LEF equal to 1.1's. It
@@ -57,8 +58,7 @@ SIGNOFF PASS, 28 checks) wrote `runs/signoff.csv` equal to the committed
 file. The first release run, of 35396f8 (F9, E15, S22), failed only
 `record`, since the recorded figures were still release 1.1's and the cell
 area had grown by 2.8%; its `--record` run S23 gave the figures that
-2798981 commits. Other open items, none of them a sign-off failure, are
-listed under Closed and open below.
+2798981 commits. Its open items are listed under Closed and open below.
 
 Release 1.1 is commit cfcdb3a and was signed off by its own release run
 (`runs/s17_release_1_1.rst`). It lowers the power at the same function, as
@@ -78,12 +78,14 @@ Each measured figure names the run and commit that made it. The runs are
 listed in `runs/runs.rst`. For release 1.2, F10, E16, S24 and S25 are its
 release run on a clean checkout of 2798981 (`runs/s22_release_1_2.rst`);
 F10's and E16's DEFs equal those of F9 and E15, the first release run of
-35396f8, and B4 is the power breakdown on E15. For release 1.3, F15 and E23 are the flow
-and ECO stage of the RTL of commit e0efead in the working checkout, S35 to
-S38 the sign-off runs on E23, and B7 `make power-breakdown idle-power` on
-E23 at both grades (`runs/e23_count_report_and_apply_hold.rst`). The
-earlier bases of 1.3, E20 and E21 of the RTL of 7023f0c, are recorded in
-`runs/e20_status_reset.rst` and `runs/f14_release_run_1_3.rst`. For release 1.0, F4, E4 and
+35396f8, and B4 is the power breakdown on E15. For release 1.3, F16 and E25 are the flow
+and ECO stage on a fresh clone (RTL of a3b4f5e, ECO stage of 9602ad5), S41
+and S42 the `--record` sign-off runs on E25, S43 and S44 its release runs,
+and B8 `make power-breakdown idle-power` on E25 at both grades
+(`runs/e25_apply_gap_64.rst`). The earlier bases of 1.3, E20, E21 and E23,
+are recorded in `runs/e20_status_reset.rst`,
+`runs/f14_release_run_1_3.rst` and
+`runs/e23_count_report_and_apply_hold.rst`. For release 1.0, F4, E4 and
 S11 are its release run on a clean checkout (S9 on E3 gave the same
 figures). For release 1.1,
 F7, E10, S17, S18 and S19 are its release run on a clean checkout of
@@ -92,28 +94,28 @@ working checkout, and S17 gave the same figures as S15 on E9. B2 is the
 project's power breakdown on E7, whose ECO changed as many cells in its two
 rounds (277 and 11) and gave the same sign-off timing and power as E9.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3, E23 (in progress) |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3, E25 |
 |---|---|---|---|---|---|
-| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +12.7 ps (S24, 2798981) | +56.3 ps at 889 ps (S35), +0.3 ps at 833 ps (S36), 8e4cb5e |
-| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +11.6 ps FF (S24) | +13.2 ps FF (S35, S36) |
-| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) | 24 in every run, 12 runs (S24) | 24 in every run, 12 runs (S35) |
-| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) | 1,272 (S24) | 1,272 (S35) |
-| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) | 39.21 mW (S24) | 39.49 mW at 889 ps (S35), 40.46 mW at 833 ps (S36) |
-| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) | 17.21 mW (S24) | 17.53 mW at 889 ps, 18.50 mW at 833 ps (B7 on E23) |
-| Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) | 1.29 mW (B4 on E15) | 1.31 mW at 889 ps, 1.35 mW at 833 ps (B7) |
-| Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.045 mW at TT, 0.362 mW at SS, spares in (B4) | 0.037 mW at TT, 0.331 mW at SS, spares in (B7) |
-| Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,606 nJ (B4) | 1,632 nJ at 889 ps, 1,671 nJ at 833 ps (B7) |
-| Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized; 70,242 placed, with 1,176 spares in 84 clusters (1.67%) (F10, E16) | 63,311 synthesized; 68,528 placed, with 1,190 spares in 85 clusters (1.74%) (S35, E23) |
-| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) | the same; LEF equal to E21's, the one written from 1.2's floorplan database (`make handoff` on E23) |
-| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 57.3% routed; 46.0% and 50.4% (E16) | 56.6% routed; 46.1% and 47.6% (E23) |
-| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.3% (E16) | 0.8% (E23) |
-| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E16) | 13 (E23) |
-| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) | 82.6% at 889 ps and 88.2% at 833 ps, rotator stage 2 (E23) |
-| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) | 0.46% VDD, 0.52% VSS (S35) |
-| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) | register mean 405.6 ps SS, spread 32.3 ps (E23); port-register skew 8.2 ps (limit 41.65 ps at 833 ps); slew 38.9 ps at TT (S35) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E23, S35 to S38); DRC clean in 185 of 261 die windows over 6 draws (D5) |
-| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) | 12 runs pass; lines 98.9%, branches 98.1%; mutants 28 of 30 and 15 of 20 (S35) |
-| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 29 checks, own checks pass, at both grades (S37, S38, working checkout at 8e4cb5e); 28 checks with --record (S35, S36) |
+| `dsp_clk` setup at SS | 889 ps, slack >= 0 | +34.6 ps (S11, ddb6247) | +6.9 ps (S17, cfcdb3a) | +12.7 ps (S24, 2798981) | +59.0 ps at 889 ps (S41), +3.0 ps at 833 ps (S42), 9602ad5 |
+| Hold at every corner | slack >= 0 | +3.1 ps FF (S11) | +10.0 ps FF (S17) | +11.6 ps FF (S24) | +15.0 ps FF (S41, S42) |
+| Estimate latency | fixed, at most 32 cycles | 24 in every run, 11 runs (S11) | 24 in every run, 12 runs (S17) | 24 in every run, 12 runs (S24) | 24 in every run, 12 runs (S41) |
+| Symbol spacing | at most 1,300 cycles | 1,272 (S11) | 1,272 (S17) | 1,272 (S24) | 1,272 (S41) |
+| Workload power, TT, with the stated 22 mW of macro power | at most 44 mW in 1.1 | 54.60 mW (S11) | 39.11 mW (S17) | 39.21 mW (S24) | 39.40 mW at 889 ps (S41), 40.36 mW at 833 ps (S42) |
+| Workload power, TT, without it | at most 22 mW in 1.1 | 32.60 mW (S11) | 17.11 mW (S17) | 17.21 mW (S24) | 17.43 mW at 889 ps, 18.40 mW at 833 ps (B8 on E25) |
+| Power between slots, without it | at most 2.5 mW in 1.1 | 16.71 mW (B1 on E3) | 1.24 mW (B2 on E7) | 1.29 mW (B4 on E15) | 1.30 mW at 889 ps, 1.34 mW at 833 ps (B8) |
+| Cell leakage at TT, without the SRAM views' 0.645 mW | at most 0.15 mW in 1.1 | 0.218 mW (B1) | 0.041 mW at TT, 0.344 mW at SS (B2) | 0.045 mW at TT, 0.362 mW at SS, spares in (B4) | 0.037 mW at TT, 0.329 mW at SS, spares in (B8) |
+| Slot energy at 15 kHz, without stated power | | 17,016 nJ (B1) | 1,555 nJ (B2) | 1,606 nJ (B4) | 1,618 nJ at 889 ps, 1,656 nJ at 833 ps (B8) |
+| Size | about 50,000 cells (estimate) | 64,743 synthesized (F4) | 65,227 synthesized (F5) | 65,371 synthesized; 70,242 placed, with 1,176 spares in 84 clusters (1.67%) (F10, E16) | 63,345 synthesized; 68,914 placed, with 1,162 spares in 83 clusters (1.69%) (S41, E25) |
+| Outline | L, fixed at RTL freeze | W 180.576 um, H 174.960 um, die area 31,593.6 um2 (goal at most 31,594) | the same, LEF equal to 1.0's (`make handoff` on E10) | the same, LEF equal to 1.1's (`make handoff` on E16) | the same; LEF equal to E23's, the one written from 1.2's floorplan database (`make handoff` on E25) |
+| Utilization, densities | 54% at the start; lower half and upper-left quarter near the same | 55.9% routed; 43.8% and 49.5% (E4) | 56.2% routed; 44.8% and 49.0% (E10) | 57.3% routed; 46.0% and 50.4% (E16) | 56.8% routed; 46.2% and 48.0% (E25) |
+| SLVT share | at most 32% | 28.5% (E4) | 0.9% (E10) | 1.3% (E16) | 0.6% (E25) |
+| Register fanout | at most 24 sinks after routing | 17 (E4) | 17 (E10) | 12 (E16) | 14 (E25) |
+| Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) | 85.5% at 889 ps and 91.2% at 833 ps, rotator stage 2 (E25) |
+| Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) | 0.46% VDD, 0.52% VSS (S41) |
+| Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) | latency 378.1 ps SS; skew 33.3 ps; port-register skew 12.2 ps (limit 41.65 ps at 833 ps); slew 32.8 ps at TT (S41) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E25, S41 to S44); DRC clean in 147 of 261 die windows over 3 draws (S43, D6) |
+| Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) | 12 runs pass; lines 98.9%, branches 98.1%; mutants 28 of 30 and 15 of 20 (S41) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 29 checks, own checks pass, at both grades, release bars PASS (S43, S44, clean checkout of 6082695); 28 checks with --record (S41, S42) |
 
 The SRAM paths, the SRAM power and the drop rest on the macros'
 typical-only views and stated power, and are estimates. The sign-off DRC
@@ -124,7 +126,9 @@ violations (`runs/d3_drc_coverage_e16.rst`). Run D4, the same seeds on
 release 1.3's E21, drew 238 of the 261 windows, each with 0 violations
 (`runs/f14_release_run_1_3.rst`), and run D5, the first six of them on
 E23, 185 windows, each with 0 violations
-(`runs/e23_count_report_and_apply_hold.rst`).
+(`runs/e23_count_report_and_apply_hold.rst`). On release 1.3's E25, S43's
+draw and run D6, two more of those seeds, drew 147 windows, each with 0
+violations (`runs/e25_apply_gap_64.rst`).
 
 ## Closed and open
 
@@ -154,39 +158,43 @@ gate simulation ran (`make handoff`); one shared file for the scratch
 routing and splice of both ECO stages (`flow/eco_splice.tcl`); and the
 release run on a clean checkout (F10, E16, S24, S25 and S26).
 
-Closed in release 1.3 so far: the 833 ps grade on the same database as
-the 889 ps grade, with its own sign-off configuration and hand-off SDC
-views, SIGNOFF PASS at both grades on E23 in the working checkout (S37,
-S38), the clock balance of the gating domains (register spread 32.3 ps at
-SS on E23 against 74.0 ps in 1.2), the power at both grades with leakage
-by flavour (B7), counts that a lone `dsp_clk` reset clears while not 0,
-which the first status word after the reset reports, once whatever
-further resets cut the words that carry it (bench run `kernel_rewrite`,
-second part and the sweep of its third part), an apply that clears
-ENABLE, which now refuses a symbol whole or takes it whole (the apply gaps
-of `kernel_rewrite`'s third part), and the hand-off views of both grades,
-with a LEF byte for byte the one that the hand-off script writes from
-release 1.2's floorplan database.
+Closed in release 1.3: the 833 ps grade on the same database as the
+889 ps grade, with its own sign-off configuration and hand-off SDC views;
+the clock balance of the gating domains on the routed database; the power
+at both grades with leakage by flavour (B8); counts that a lone `dsp_clk`
+reset clears while not 0, which the first status word after the reset
+reports, once whatever further resets cut the words that carry it (bench
+run `kernel_rewrite`, second part and the sweep of its third part); an
+apply that clears ENABLE, which refuses a symbol whole or takes it whole,
+taken again in the first gap of 64 cycles as release 1.2 states (the apply
+gaps of `kernel_rewrite`'s third part); the ECO rounds' setup repair aimed
+3 ps past zero, after E24 ended 0.77 ps short at 833 ps; hold at FF of
++15.0 ps against the 12 ps that a metal-only change asks for; the hand-off
+views of both grades, with a LEF byte for byte the one that the hand-off
+script writes from release 1.2's floorplan database; the spare list
+`doc/spare_cells.csv` written from E25; the integration notes (section 14)
+and the latency note for release 1.3; and the release run on a clean
+checkout (F16, E25, S41 to S44).
 
-Open in release 1.3: no run with `--release` was made, E23 was not
-rebuilt on a clean checkout, and release 1.2's own final LEF was not
-rebuilt to compare. Setup at SS at 833 ps is +0.3 ps on E23 (S36), within
-its bar of 0 but below E20's +1.1 ps, and hold at FF is +13.2 ps against
-the 12 ps that a metal-only change asks for (E20: +15.0 ps). The sign-off DRC over the 43
-seeds of D3 ran on E21 (run D4) and not on E23; on E21 it checked 238 of
-the die's 261 windows, each with 0 violations. Run D5, the first six of those seeds on E23, checked 185 of the 261 windows, each with 0 violations, so 76 windows of E23 are not shown as checked. The metal-only
-ECO test `eco/revision_m1` runs at release 1.2's commit 2798981 (run M3),
-and its figures in `runs/signoff.csv` are M3's on release 1.2's E15. On
-E20 it stops at its spare selection (run M4), since 23 registers of
-`u_track_loop` that synthesis names by number are numbered differently in
-the patched copy, and the change then asks for 340 spares
-(`runs/e20_status_reset.rst`); it was not run on E23. The bench runs only 6 taps, since the
-testbench fixes `NUM_TAPS`, so 10 taps is reached by no bench run. The
-sweep of `kernel_rewrite` detects a report that comes twice only where
-the second comes after the list has cleared the first; on the RTL before
-the mend it failed at second-reset gaps of 55 to 80 cycles at 889 ps and
-54 to 80 at 833 ps. The integration notes and the latency note
-describe release 1.2 and do not yet cover the 833 ps grade.
+Open in release 1.3: setup at SS at 833 ps is +3.0 ps (S42), within its bar
+of 0 but short of the 37 ps that a metal-only change reading any net asks
+for; at 889 ps it is +59.0 ps (S41). E25's ECO stage ran from 9602ad5 on
+F16, which the flow of a3b4f5e built, in the same clone; no single clean
+run of 6082695 from synthesis was made, and release 1.2's own final LEF
+was not rebuilt to compare. The sign-off DRC has drawn 147 of
+E25's 261 windows (S43 and D6), so 114 windows are not shown as
+checked on the release layout. The metal-only ECO test `eco/revision_m1`
+runs at release 1.2's commit 2798981 (run M3), and its figures in
+`runs/signoff.csv` are M3's on release 1.2's E15. On E20 it stops at its
+spare selection (run M4), since 23 registers of `u_track_loop` that
+synthesis names by number are numbered differently in the patched copy,
+and the change then asks for 340 spares (`runs/e20_status_reset.rst`); it
+was not run on E23 or E25. The bench runs only 6 taps, since the testbench
+fixes `NUM_TAPS`, so 10 taps is reached by no bench run. The sweep of
+`kernel_rewrite` detects a report that comes twice only where the second
+comes after the list has cleared the first; on the RTL before the mend it
+failed at second-reset gaps of 55 to 80 cycles at 889 ps and 54 to 80 at
+833 ps.
 
 Open in release 1.2: the clock skew is 69.4 ps (56.3 ps in 1.1). The chain
 trim now keeps the buffers ahead of the Gold generator's clock gate, whose
@@ -297,8 +305,8 @@ It runs the model's unit tests, regenerates the cases and compares them with
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
-It took 19 minutes 34 seconds on a clean checkout of commit 8e4cb5e with
-an empty HOME and the default 8 threads, with six sign-off DRC runs on the
+It took 14 minutes 54 seconds on a clean checkout of commit 9602ad5 with
+an empty HOME and the default 8 threads, with the ECO stage E25 on the
 machine.
 
 ## Repository
