@@ -157,10 +157,12 @@ workload power 39.40 and 40.36 mW.
 
 D6 ran the sign-off DRC alone on E25 (``signoff run signoff/chest.toml
 --only drc --seed N -j 2``) with seeds 52 and 45 of D3's list, beside S43
-and S44. Each gave ``drc`` PASS with 0 violations, the stock markers being
-those of the rules that the command does not judge. ``scripts/drc_windows.py``
-over S43's folder and D6's two places 147 of the die's 261 windows, so 114
-are not shown as checked on E25.
+and S44, and then with seeds 121, 4 and 63, three side by side. Each gave
+``drc`` PASS with 0 violations, the stock markers being those of the rules
+that the command does not judge. ``scripts/drc_windows.py`` over S43's
+folder and D6's five places 186 of the die's 261 windows, so 75 are not
+shown as checked on E25, and it exits 1 because 2 window files of seed 63
+could not be placed, as on E23 (D5).
 
 ====  =======  =====  ==========  =====  =============  ===========
 Draw  Windows  Union  Violations  Stock  drc, verdict   Time
@@ -168,6 +170,9 @@ Draw  Windows  Union  Violations  Stock  drc, verdict   Time
 S43   69       69     0           42827  pass, PASS     14 min 54 s
 52    69       115    0           42038  pass, PARTIAL  18 min 13 s
 45    69       147    0           42559  pass, PARTIAL  18 min 23 s
+121   69       168    0           40825  pass, PARTIAL  17 min 25 s
+4     69       179    0           43155  pass, PARTIAL  17 min 40 s
+63    67 + 2   186    0           40648  pass, PARTIAL  17 min 22 s
 ====  =======  =====  ==========  =====  =============  ===========
 
 Not run on E25: the metal-only ECO test (``eco/revision_m1``, which runs

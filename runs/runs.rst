@@ -117,7 +117,7 @@ S42    9602ad5   chest_1g2 on E25       +3.0       0            +15.0     n/a   
 B8     9602ad5   power on E25, grades   n/a        n/a          n/a       n/a         n/a     13,016       e25_apply_gap_64.rst
 S43    6082695   chest on E25, release  +59.0      0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
 S44    6082695   chest_1g2, release     +3.0       0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
-D6     6082695   DRC, 2 seeds on E25    n/a        n/a          n/a       n/a         0       n/a          e25_apply_gap_64.rst
+D6     6082695   DRC, 5 seeds on E25    n/a        n/a          n/a       n/a         0       n/a          e25_apply_gap_64.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
 P1 to P6 ran the flow scripts while they were being written, before their
@@ -222,4 +222,4 @@ area of its final report. S41 and S42 are ``signoff run --record`` of
 --release`` at 6082695, which commits S41's and S42's figures and changes no
 flow input, so ``make eco`` there ran no stage. B8 ran ``make
 power-breakdown idle-power`` on E25 at 889 ps and at 833 ps. D6 ran the
-sign-off DRC alone on E25 with seeds 52 and 45.
+sign-off DRC alone on E25 with seeds 52, 45, 121, 4 and 63.

@@ -113,7 +113,7 @@ rounds (277 and 11) and gave the same sign-off timing and power as E9.
 | Stage use | at least 60% of the period after routing | 60.5%, rotator stage 2 (E4) | 79.0%, rotator stage 2 (E10) | 83.4%, rotator stage 2 (E16) | 85.5% at 889 ps and 91.2% at 833 ps, rotator stage 2 (E25) |
 | Static IR drop | within 3% per rail | 0.79% VDD, 0.87% VSS (S11) | 0.46% VDD, 0.52% VSS (S17) | 0.46% VDD, 0.52% VSS (S24) | 0.46% VDD, 0.52% VSS (S41) |
 | Clock, `dsp_clk` | trunk from the left edge, then the tree | latency 351.6 ps SS; skew 46.2 ps; port-register skew 21.5 ps (limit 44.45 ps); slew 24.3 ps at TT (S11) | latency 362.2 ps SS; skew 56.3 ps; port-register skew 23.7 ps; slew 57.0 ps at TT, limit 60 ps (S17) | latency 379.9 ps SS; skew 69.4 ps; port-register skew 36.2 ps; slew 30.8 ps at TT (S24) | latency 378.1 ps SS; skew 33.3 ps; port-register skew 12.2 ps (limit 41.65 ps at 833 ps); slew 32.8 ps at TT (S41) |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E25, S41 to S44); DRC clean in 147 of 261 die windows over 3 draws (S43, D6) |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass (E4, S11) | 0 router violations, DRC and LVS pass (E10, S17); DRC clean in all 261 die windows over 43 draws (D2) | 0 router violations, DRC and LVS pass (E16, S24) | 0 router violations, DRC and LVS pass (E25, S41 to S44); DRC clean in 186 of 261 die windows over 6 draws (S43, D6) |
 | Bench, coverage, mutants | sign-off bars | 11 runs pass; lines 98.6%, branches 97.3%; mutants 29 of 30 and 17 of 20 (S11) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 28 of 30 and 16 of 20 (S17) | 12 runs pass; lines 98.7%, branches 97.4%; mutants 27 of 30 and 16 of 20 (S24) | 12 runs pass; lines 98.9%, branches 98.1%; mutants 28 of 30 and 15 of 20 (S41) |
 | Sign-off | SIGNOFF PASS | PASS, 29 checks, own checks pass (S11, clean checkout) | PASS, 29 checks, own checks pass (S17, clean checkout); release bars PASS (S18) | PASS, 29 checks, own checks pass (S24, clean checkout); release bars PASS (S25) | PASS, 29 checks, own checks pass, at both grades, release bars PASS (S43, S44, clean checkout of 6082695); 28 checks with --record (S41, S42) |
 
@@ -127,7 +127,7 @@ release 1.3's E21, drew 238 of the 261 windows, each with 0 violations
 (`runs/f14_release_run_1_3.rst`), and run D5, the first six of them on
 E23, 185 windows, each with 0 violations
 (`runs/e23_count_report_and_apply_hold.rst`). On release 1.3's E25, S43's
-draw and run D6, two more of those seeds, drew 147 windows, each with 0
+draw and run D6, five more of those seeds, drew 186 windows, each with 0
 violations (`runs/e25_apply_gap_64.rst`).
 
 ## Closed and open
@@ -181,8 +181,8 @@ of 0 but short of the 37 ps that a metal-only change reading any net asks
 for; at 889 ps it is +59.0 ps (S41). E25's ECO stage ran from 9602ad5 on
 F16, which the flow of a3b4f5e built, in the same clone; no single clean
 run of 6082695 from synthesis was made, and release 1.2's own final LEF
-was not rebuilt to compare. The sign-off DRC has drawn 147 of
-E25's 261 windows (S43 and D6), so 114 windows are not shown as
+was not rebuilt to compare. The sign-off DRC has drawn 186 of
+E25's 261 windows (S43 and D6), so 75 windows are not shown as
 checked on the release layout. The metal-only ECO test `eco/revision_m1`
 runs at release 1.2's commit 2798981 (run M3), and its figures in
 `runs/signoff.csv` are M3's on release 1.2's E15. On E20 it stops at its
