@@ -173,7 +173,7 @@ reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
 
 check-function: model-test cases reset-xcheck
-	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants,faults \
 	    -j $(THREADS) --out build/signoff/function
 
 # -----------------------------------------------------------------------------

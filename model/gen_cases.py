@@ -123,6 +123,9 @@ SWEEP_SETTLE = 160
 FINAL_WAIT  = 30
 FINAL_LINES = 700
 
+# Slot field of kernel_rewrite's loop edges, above SLOTS_PER_FRAME - 1
+WRAP_SLOT = 31
+
 # Idle lines after a paired TRS symbol, so that the next start falls after
 # its correlation sums are taken but within 64 cycles of its last beat
 UPDATE_GAP = 30
@@ -488,6 +491,24 @@ class Case:
         for subcarrier, word in enumerate(words):
             last = int(subcarrier == config.n_sc - 1)
             lines.append(model.Line(valid=1, data=word, user=tuser(slot, symbol, subcarrier), last=last))
+        return lines
+
+    # A TRS symbol whose pilot m gives the correlator q[m] = pilots[m], or 0
+    # where pilots has no entry (Specification, section 5.1). The word
+    # 16 (u + jv)(a + jb) is pilot (u, v) times the reference a + jb, since
+    # LS and the reduction to 12 bits divide by 32 after removing it.
+    def trs_lines(self, slot, symbol, pilots):
+        config = self.stream_config
+        if config.symbol_kind(symbol) != model.TRS:
+            raise model.ModelError(f"{self.name}: symbol {symbol} is not a TRS symbol")
+        lines = self.symbol_lines(slot, symbol)
+        for index, (bit_0, bit_1) in enumerate(model.reference_bits(config, slot, symbol)):
+            value_i, value_q = pilots.get(index, (0, 0))
+            a = 1 - 2 * bit_0
+            b = 1 - 2 * bit_1
+            subcarrier = model.pilot_subcarrier(config, model.TRS, index)
+            lines[subcarrier].data = model.pack_iq(16 * (value_i * a - value_q * b),
+                                                   16 * (value_i * b + value_q * a))
         return lines
 
     def symbols(self, slot, symbols):
@@ -1136,6 +1157,26 @@ def report_counts(first):
     return ops
 
 
+# Two edges of the loop's arithmetic, which the estimates of symbols 9 and
+# 10 show (Specification, sections 5.2 and 5.5):
+# - The DMRS symbol and the TRS pair lie in slot WRAP_SLOT, above
+#   SLOTS_PER_FRAME - 1, and symbols 9 and 10 in slot 0. Symbol 9's
+#   distance is still negative once the frame is added, 9 - 442 + 140 =
+#   -293, so the top radix-4 Booth digit of dn is negative.
+# - The pair's pilots make the CORDIC's sums tiny. Symbol 4's pilots are
+#   all 0, and symbol 8's first two are 1, so CT = 1 and CF = 0. The
+#   vectoring of CT = 1 meets ties of a negative y in rnd(y, i). Rounded
+#   away from zero, as rnd does, they give a_t = 847,699; rounded up, they
+#   would give 2,178,835.
+# Symbol 10 commits the pair's update, so that a_t reaches the slope g by
+# which its estimates turn from beat to beat.
+def loop_edges(case):
+    case.symbols(WRAP_SLOT, (2,))
+    case.emit(case.trs_lines(WRAP_SLOT, 4, {}))
+    case.emit(case.trs_lines(WRAP_SLOT, 8, {0: (1, 0), 1: (1, 0)}))
+    case.symbols(0, (9, 10))
+
+
 def report_after_wait(case, first=False):
     case.idle(REPORT_WAIT)
     case.event(report_counts(first), report=True)
@@ -1173,14 +1214,15 @@ def count_resets(case):
     report_after_wait(case)
 
     # Reset inside a symbol. Its other beats are outside a symbol, so the
-    # count is 1 again before the first word after the reset. Symbols 9 and
-    # 10 commit the update of the TRS pair, which brings UPDATE_COUNT to 1.
+    # count is 1 again before the first word after the reset. A DMRS symbol
+    # fills the buffer that the reset emptied, and symbols 9 and 10 commit
+    # the update of a TRS pair, which brings UPDATE_COUNT to 1.
     slot += 1
     lines = case.symbol_lines(slot, 6)
     case.emit(lines[:INSIDE_BEATS])
     case.reset(INSIDE_RESET)
     case.emit(lines[INSIDE_BEATS:])
-    case.symbols(slot + 1, (4, 8, 9, 10))
+    loop_edges(case)
     report_after_wait(case)
 
     # Both counts at 1 and reported. The second reset cuts the first word

@@ -66,6 +66,16 @@ reason = "scan flops are swapped and stitched into chains after synthesis"
 # metal_revision has no exclusion. Its tie cells give the check no line or
 # branch to count, and an exclusion that matches nothing fails.
 
+# Faults: one-line changes of the RTL that the bench must catch, each by a
+# part of the run kernel_rewrite written for it (tests/cases/README.rst)
+[[fault]]
+patch = "tests/faults/booth_digit4_row.patch"
+fails = "bench:run/test=kernel_rewrite"
+
+[[fault]]
+patch = "tests/faults/cordic_round_y_sticky.patch"
+fails = "bench:run/test=kernel_rewrite"
+
 # Structure
 [[allow]]
 what   = "unread_input"

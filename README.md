@@ -301,10 +301,13 @@ make ci
 
 It runs the model's unit tests, regenerates the cases and compares them with
 `tests/cases/`, runs the four-state reset simulation and
-`signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants`,
+`signoff run signoff/chest.toml --only lock,design,bench,coverage,mutants,faults`,
 then the flow through placement, which stops on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply, the
 floorplan and scan check, and `signoff run --early` on the placed database.
+The `faults` check plants each one-line fault of `tests/faults/` in a copy
+of the project and passes only where the bench run `kernel_rewrite` then
+fails (`tests/cases/README.rst`, Faults).
 It took 14 minutes 54 seconds on a clean checkout of commit 9602ad5 with
 an empty HOME and the default 8 threads, with the ECO stage E25 on the
 machine.
@@ -317,6 +320,7 @@ machine.
 | `tb/` | self-checking testbench and the four-state reset bench |
 | `model/` | reference model, Wiener kernels and the case generator |
 | `tests/cases/` | cases written by `model/gen_cases.py` |
+| `tests/faults/` | RTL faults that the sign-off `faults` check plants, each of which the bench must catch |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | flow settings by stage, floorplan generator, power grid and scan scripts |
 | `scripts/` | checks and reports of the project's own |
