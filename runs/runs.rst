@@ -117,6 +117,8 @@ S42    9602ad5   chest_1g2 on E25       +3.0       0            +15.0     n/a   
 B8     9602ad5   power on E25, grades   n/a        n/a          n/a       n/a         n/a     13,016       e25_apply_gap_64.rst
 S43    6082695   chest on E25, release  +59.0      0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
 S44    6082695   chest_1g2, release     +3.0       0            +15.0     n/a         0       13,016       e25_apply_gap_64.rst
+S45    11543d8   function checks, CI    n/a        n/a          n/a       n/a         n/a     n/a          s45_loop_edge_faults.rst
+S46    11543d8   faults, 8fd66cf case   n/a        n/a          n/a       n/a         n/a     n/a          s45_loop_edge_faults.rst
 D6     6082695   DRC, 5 seeds on E25    n/a        n/a          n/a       n/a         0       n/a          e25_apply_gap_64.rst
 =====  ========  =====================  =========  ===========  ========  ==========  ======  ===========  ====================================
 
@@ -223,3 +225,8 @@ area of its final report. S41 and S42 are ``signoff run --record`` of
 flow input, so ``make eco`` there ran no stage. B8 ran ``make
 power-breakdown idle-power`` on E25 at 889 ps and at 833 ps. D6 ran the
 sign-off DRC alone on E25 with seeds 52, 45, 121, 4 and 63.
+
+S45 is the function checks of ``make check-function`` that ``.ci/run``
+ran on a fresh clone of 11543d8, and S46 the ``faults`` check alone on a
+clone of 11543d8 whose case ``kernel_rewrite`` is that of 8fd66cf. Neither
+built a layout.

@@ -196,6 +196,18 @@ comes after the list has cleared the first; on the RTL before the mend it
 failed at second-reset gaps of 55 to 80 cycles at 889 ps and 54 to 80 at
 833 ps.
 
+After release 1.3, commit 11543d8 changes the bench and the sign-off
+configuration only. The second part of `kernel_rewrite` now steps a symbol
+back by 293 symbols, from slot 31 to slot 0, so that the top Booth digit of
+the symbol distance is negative, and gives the CORDIC a TRS pair whose
+time sum is 1, whose vectoring meets rounding ties of a negative y. The
+`faults` check plants two one-line faults of `track_loop` there, and the
+bench catches both: `kernel_rewrite` fails 10 and 71 estimate beats, and
+the other runs pass (S45, `runs/s45_loop_edge_faults.rst`). Without the new
+part, neither fault is caught (S46). No layout or full sign-off run was
+made of this commit. A full sign-off run now also runs `faults`, which the
+release runs of 1.3 did not have.
+
 Open in release 1.2: the clock skew is 69.4 ps (56.3 ps in 1.1). The chain
 trim now keeps the buffers ahead of the Gold generator's clock gate, whose
 registers came from 41.6 ps before the registers' mean to the mean, but the
@@ -308,9 +320,8 @@ floorplan and scan check, and `signoff run --early` on the placed database.
 The `faults` check plants each one-line fault of `tests/faults/` in a copy
 of the project and passes only where the bench run `kernel_rewrite` then
 fails (`tests/cases/README.rst`, Faults).
-It took 14 minutes 54 seconds on a clean checkout of commit 9602ad5 with
-an empty HOME and the default 8 threads, with the ECO stage E25 on the
-machine.
+It took 13 minutes 30 seconds on a clean checkout of commit 11543d8 with
+an empty HOME and the default 8 threads, with no other run on the machine.
 
 ## Repository
 
