@@ -1157,8 +1157,8 @@ def report_counts(first):
     return ops
 
 
-# Two edges of the loop's arithmetic, which the estimates of symbols 9 and
-# 10 show (Specification, sections 5.2 and 5.5):
+# Two edges of the loop's arithmetic, which the estimates of symbol 10 show
+# (Specification, sections 5.2 and 5.5):
 # - The DMRS symbol and the TRS pair lie in slot WRAP_SLOT, above
 #   SLOTS_PER_FRAME - 1, and symbols 9 and 10 in slot 0. Symbol 9's
 #   distance is still negative once the frame is added, 9 - 442 + 140 =
@@ -1169,7 +1169,8 @@ def report_counts(first):
 #   away from zero, as rnd does, they give a_t = 847,699; rounded up, they
 #   would give 2,178,835.
 # Symbol 10 commits the pair's update, so that a_t reaches the slope g by
-# which its estimates turn from beat to beat.
+# which its estimates turn from beat to beat. Symbol 9 still has f = g = 0
+# from the reset, so its estimates turn by 0 and show neither edge.
 def loop_edges(case):
     case.symbols(WRAP_SLOT, (2,))
     case.emit(case.trs_lines(WRAP_SLOT, 4, {}))
